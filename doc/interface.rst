@@ -1,0 +1,412 @@
+Garwolin-VDI interface
+======================
+
+Garwolin-VDI has two clock domains. The pixel and result ports run on ``core_clk``
+(105 MHz). The AHB-Lite slave runs on ``ahb_hclk`` (50 MHz), which is asynchronous to
+``core_clk``. This note gives what is seen at the ports and registers, and is meant to
+be complete enough to verify the block from.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 6 70
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock, 105 MHz. Must run while ``core_rst_n`` is low.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Core reset, active low, asynchronous to ``core_clk``. Minimum low time 32 ``core_clk`` cycles.
+   * - ``pix_valid``
+     - in
+     - 1
+     - A pixel beat is present. The stream cannot be stalled.
+   * - ``pix_sop``
+     - in
+     - 1
+     - Start of pattern. Read only when ``pix_valid`` is high.
+   * - ``pix_tag``
+     - in
+     - 12
+     - ``{pass[3:0], position[7:0]}``. Read only with ``pix_valid`` and ``pix_sop`` high.
+   * - ``pix_data``
+     - in
+     - 96
+     - Eight 12-bit unsigned pixels. Lane ``l`` (bits ``12l+11:12l``) carries pixel ``8b+l`` of beat ``b``.
+   * - ``res_valid``
+     - out
+     - 1
+     - A result beat is present.
+   * - ``res_beat``
+     - out
+     - 2
+     - Beat number 0 to 3 of the result record.
+   * - ``res_pos``
+     - out
+     - 8
+     - Scan position of the result, held for all four beats.
+   * - ``res_data``
+     - out
+     - 64
+     - Result record word ``res_beat``.
+   * - ``ahb_hclk``
+     - in
+     - 1
+     - AHB clock, 50 MHz.
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - AHB reset, active low. Asserted asynchronously, released synchronously to ``ahb_hclk``. Minimum low time 4 ``ahb_hclk`` cycles.
+   * - ``ahb_hsel``, ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - AHB-Lite slave inputs. ``ahb_hburst`` and ``ahb_hprot`` are not used.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - AHB-Lite slave outputs. ``ahb_hresp`` is 1 for ERROR.
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode. Bypasses the core reset synchroniser and holds every clock gate open. Tie low in functional use.
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - Scan chain inputs and outputs. ``scan_out`` reads 0 in the RTL and is connected by scan stitching.
+
+Pixel stream
+------------
+
+A pattern is 2,048 beats in raster order, 16 beats per row of 128 pixels. Beat ``b``
+holds row ``y = b / 16`` and columns ``x = 8 (b mod 16) + l`` for lanes ``l = 0..7``.
+A beat is a cycle with ``pix_valid`` high. Gaps between beats are allowed but never
+needed, so patterns can be sent back to back at one pattern per 2,048 cycles.
+
+A beat with ``pix_sop`` high is beat 0 of a new pattern and carries its tag. The pattern
+is open from that beat until its beat 2047 has been received, which closes it.
+
+.. list-table:: Beat handling while ``ENABLE`` is set
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``pix_sop`` with no open pattern
+     - Opens a pattern on this beat.
+   * - ``pix_sop`` while a pattern is open (beats 1 to 2047 not all received)
+     - The open pattern is aborted and ABORT_COUNT is incremented. The beat opens a new pattern. This includes a ``pix_sop`` in the slot of beat 2047.
+   * - beat 2047 received
+     - The pattern closes. The next beat needs ``pix_sop``.
+   * - beat without ``pix_sop`` and no open pattern
+     - Orphan beat. It is ignored and ORPHAN_COUNT is incremented.
+   * - tag with ``position >= LENGTH`` or ``pass >= PASSES``
+     - The pattern is opened, takes its 2,048 beats and is then dropped without touching the accumulators. TAG_COUNT is incremented at the opening beat.
+   * - ``ENABLE`` cleared while a pattern is open
+     - The open pattern is discarded and ABORT_COUNT is incremented.
+
+While ``ENABLE`` is clear, every beat is ignored and no counter moves. After ``ENABLE``
+is set, only a beat with ``pix_sop`` opens a pattern. Register writes take effect at
+a core clock edge, so a beat that arrives within a few cycles of the write may be
+handled under either setting. Software should set ``ENABLE`` before the first
+``pix_sop``.
+
+Sums
+----
+
+Each closed pattern with a valid tag gives seven sums. Pixel values ``p`` are 12-bit
+unsigned and weights ``w`` are 4-bit signed (-8 to 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - sum
+     - definition over the pattern
+     - range and saturation
+   * - ``S0..S3``
+     - ``sum of p * w_m`` for mask ``m``
+     - signed 36-bit. Saturates at -2^35 and 2^35-1
+   * - ``I``
+     - ``sum of p``
+     - unsigned 36-bit. Saturates at 2^36-1
+   * - ``MX``
+     - ``sum of x * p``
+     - unsigned 36-bit. Saturates at 2^36-1
+   * - ``MY``
+     - ``sum of y * p``
+     - unsigned 36-bit. Saturates at 2^36-1
+
+One pattern cannot overflow any sum. Saturation occurs only in the accumulation over
+passes. A disabled mask (MASK_ENABLE bit clear) has a sum of zero, whatever was run
+before it was disabled.
+
+Accumulation over passes
+------------------------
+
+A scan line has LENGTH positions (1 to 256) and is repeated PASSES times (1 to 16).
+Each position has one 256-bit accumulator record and one started bit. The last pass is
+``PASSES-1``.
+
+.. list-table:: Events on the started bit of position ``x``
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - started bit
+   * - ``ENABLE`` written from 0 to 1, or core reset
+     - every bit cleared
+   * - a pattern of pass 0 at ``x`` opens
+     - cleared
+   * - a pattern at ``x`` that is not of the last pass closes
+     - set
+   * - a pattern of the last pass at ``x`` closes
+     - cleared (for ``PASSES = 1`` pass 0 is the last pass)
+
+Events are applied in the order of the beats that cause them. A closing pattern uses
+the started bit as it stood when the pattern opened, and the stored record as written
+by every earlier closed pattern.
+
+.. list-table:: Accumulation when a valid pattern at position ``x`` of pass ``p`` closes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - new record
+   * - ``p = 0``
+     - The pattern's sums. Flags clear.
+   * - ``p > 0`` and started bit set
+     - Stored record plus the pattern's sums, saturating each sum. Flags are those stored, with SATURATED also set if an add saturated.
+   * - ``p > 0`` and started bit clear
+     - The pattern's sums, with INCOMPLETE set.
+
+A record that is not of the last pass is written back to position ``x``. A record of the
+last pass is sent on the result port and is not written back. A pass-0 pattern that
+repeats a position restarts its record, and a repeated tag in a later pass adds again.
+Passes that are skipped between pass 1 and the last pass are not detected. Aborted and
+dropped patterns change neither the records nor the started bits, except that a pass-0
+opening clears the bit as given above.
+
+Result record
+-------------
+
+The record is sent as four beats on consecutive cycles, ``res_beat`` 0 to 3, with
+``res_pos`` held at the position. Beat ``k`` is ``record[64k+63:64k]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - record bits
+     - field
+     - notes
+   * - ``35:0``
+     - ``S0``
+     - two's complement
+   * - ``71:36``
+     - ``S1``
+     - two's complement
+   * - ``107:72``
+     - ``S2``
+     - two's complement
+   * - ``143:108``
+     - ``S3``
+     - two's complement. Zero when ``NUM_MASKS = 3``
+   * - ``179:144``
+     - ``I``
+     -
+   * - ``215:180``
+     - ``MX``
+     -
+   * - ``251:216``
+     - ``MY``
+     -
+   * - ``252``
+     - SATURATED
+     - some add into this record saturated
+   * - ``253``
+     - INCOMPLETE
+     - a later pass found its position not started
+   * - ``255:254``
+     - reserved
+     - zero
+
+The fourth beat of a result leaves at most 14 cycles after the pattern's last beat
+enters. Counting the ``core_clk`` edge that samples beat 2047 on the pins as edge 0,
+the edge at which the receiver samples result beat 3 is edge 12. The result port has
+no back-pressure. Results leave in the order in which their patterns close.
+
+AHB-Lite slave
+--------------
+
+Only single 32-bit accesses (``ahb_hsize = 3'b010``) to word-aligned addresses are
+served. Any other size or alignment gets a two-cycle ERROR response and no effect. Every
+served access crosses into the core domain, so the data phase has wait states
+(``ahb_hreadyout`` low) until the core has answered, typically 4 to 6 ``ahb_hclk``
+cycles. IDLE and BUSY transfers get a zero-wait OKAY.
+
+.. list-table:: Address map
+   :header-rows: 1
+   :widths: 20 80
+
+   * - byte address
+     - content
+   * - ``0x0000..0x001F``
+     - registers, below
+   * - ``0x0020..0x7FFF``
+     - unmapped. ERROR
+   * - ``0x8000..0xFFFF``
+     - mask window, 8,192 words
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 12 50
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - CTRL
+     - RW
+     - 0
+     - bit 0 ENABLE. Writing 1 while it reads 0 clears every started bit.
+   * - ``0x04``
+     - STATUS
+     - RO, W1C
+     - 0
+     - bit 0 BUSY (RO). Sticky bits, cleared by writing 1: bit 8 ABORTED, bit 9 ORPHAN, bit 10 TAG_ERROR, bit 11 SATURATED, bit 12 ACCESS_ERROR
+   * - ``0x08``
+     - LINE
+     - RW
+     - LENGTH 256, PASSES 1
+     - bits 8:0 LENGTH (1 to 256), bits 20:16 PASSES (1 to 16)
+   * - ``0x0C``
+     - MASK_ENABLE
+     - RW
+     - ``0xF``
+     - bits 3:0, one per mask. With ``NUM_MASKS = 3`` bit 3 reads 0
+   * - ``0x10``
+     - ABORT_COUNT
+     - RO, write clears
+     - 0
+     - bits 15:0, aborted patterns, saturating at 0xFFFF
+   * - ``0x14``
+     - ORPHAN_COUNT
+     - RO, write clears
+     - 0
+     - bits 15:0, orphan beats, saturating
+   * - ``0x18``
+     - TAG_COUNT
+     - RO, write clears
+     - 0
+     - bits 15:0, patterns dropped for their tag, saturating
+   * - ``0x1C``
+     - SAT_COUNT
+     - RO, write clears
+     - 0
+     - bits 15:0, records in which an add saturated, saturating
+
+Unused register bits read 0 and ignore writes. BUSY is set while a closed pattern is
+still in the pipeline, its accumulator update or its result output. An open pattern
+does not set BUSY. A sticky STATUS bit is set whenever its counter would increment,
+including when the counter has saturated. ACCESS_ERROR is set by every access that the
+core answers with ERROR.
+
+Mask window
+~~~~~~~~~~~
+
+Pixel ``n`` (0 to 16,383, raster order) has a 16-bit weight entry at byte address
+``0x8000 + 2n``. Word ``w`` holds pixel ``2w`` in bits 15:0 and pixel ``2w+1`` in bits
+31:16. In each entry, mask ``m`` is the signed nibble at bits ``4m+3:4m``. Mask
+contents are undefined at power-up and are kept through either reset.
+
+Access rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access
+     - outcome
+   * - CTRL, STATUS and the counters
+     - Served at any time.
+   * - write to LINE with LENGTH outside 1..256 or PASSES outside 1..16
+     - ERROR, no change.
+   * - write to LINE or MASK_ENABLE while ENABLE or BUSY is set
+     - ERROR, no change.
+   * - read of LINE or MASK_ENABLE
+     - Served at any time.
+   * - any access to the mask window while ENABLE or BUSY is set
+     - ERROR, no change. The pixel stream keeps every mask read cycle.
+   * - any access while the core domain is in reset
+     - ERROR, no change.
+   * - any access while ``ahb_hresetn`` is low
+     - Ignored. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
+
+ENABLE and BUSY are judged in the core domain when the access arrives there. A write to
+CTRL that sets ENABLE is ordered before any later access, because the slave takes one
+access at a time.
+
+Resets
+------
+
+Each domain has its own reset. Neither port accepts a transfer while the logic behind it
+is in reset.
+
+``core_rst_n`` is synchronised to ``core_clk`` by two stages, on both edges. The core
+logic is reset synchronously from the synchronised signal, so every core effect of the
+reset, and of its release, appears two ``core_clk`` cycles after the pin changes.
+``test_mode`` bypasses the synchroniser. ``ahb_hresetn`` resets the ``ahb_hclk`` flops
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - core reset, pixel side
+     - Within three cycles of ``core_rst_n`` falling, ``res_valid`` is low, the open pattern and the pipeline are discarded, and beats are ignored until the release has passed the synchroniser. A result in progress is cut short. Counters, LINE, MASK_ENABLE, CTRL and the started bits return to their reset values. Mask contents and accumulator records are kept, but the cleared started bits make a later pass ignore the records.
+   * - core reset, AHB side
+     - The slave sees the core reset within three ``ahb_hclk`` cycles. A pending access then ends with ERROR, and its request is withdrawn before the core leaves reset, so it is never carried out afterwards. New accesses get ERROR until the slave sees the release, at most three ``ahb_hclk`` cycles after the core's own release.
+   * - AHB reset
+     - The slave returns to idle with ``ahb_hreadyout`` high. An access that the core had already taken completes in the core, and its answer is dropped. The core ignores the request line while it sees ``ahb_hresetn`` low.
+   * - both resets together
+     - Each side behaves as above. An access in the first cycle after release is served, once the core release has been seen by the slave.
+
+The first access in the first ``ahb_hclk`` cycle after ``ahb_hresetn`` rises is served
+normally, provided the core is out of reset.
+
+The minimum core reset length is set by the slowest event it must cover. The slave sees
+the core reset after at most two ``core_clk`` cycles (synchroniser) plus three
+``ahb_hclk`` cycles, and withdraws the request one ``ahb_hclk`` cycle later, which is
+4 x 20 ns + 2 x 9.523 ns = 99 ns, or 11 ``core_clk`` cycles. The core's own request
+synchroniser then needs two more cycles to read the withdrawn request, giving 13. The
+pipeline flush needs 14 cycles, which the synchronous reset covers in one. We specify
+32 cycles (305 ns), more than twice the need. The AHB reset must cover the core's
+request synchroniser seeing the reset (two ``core_clk`` cycles plus the ``ahb_hresetn``
+synchroniser, under 40 ns), which two ``ahb_hclk`` cycles do. We specify four.
+
+Test mode
+---------
+
+With ``test_mode`` high the core reset synchroniser is bypassed and every clock gate is
+held open. ``scan_en`` selects shift in the scan flops that the flow inserts. Both
+clocks are driven at 25 MHz from the tester in shift mode.

@@ -1,0 +1,225 @@
+Garwolin-VDI plan
+=================
+
+Garwolin-VDI is the virtual-detector integrator of a 4D-STEM detector interface chip.
+Every 128x128 diffraction pattern from the frame receiver is weighted by four signed
+4-bit masks and reduced to its intensity and first moments, and the sums of each scan
+position are accumulated over up to 16 passes of a scan line of up to 256 positions.
+The block is built on IHP SG13G2 with OpenROAD-flow-scripts and our own hooks. What is
+seen at the ports and registers is specified in the interface note. This note is the
+specification of the structure, the floorplan and the clocking.
+
+Level, clocks and modes
+-----------------------
+
+We harden one flat level, ``garwolin_vdi``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty setup / hold
+   * - ``core_clk``
+     - 9.523 ns (105 MHz)
+     - 40 ns
+     - 0.3 / 0.05 ns
+   * - ``ahb_hclk``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - 40 ns, synchronous to ``core_clk``
+     - 0.6 / 0.05 ns
+
+Units
+-----
+
+One module per file in ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - module
+     - instance
+     - function
+   * - ``garwolin_vdi``
+     -
+     - top level, parameter ``NUM_MASKS`` (3 or 4, default 4)
+   * - ``vdi_reset_sync``
+     - ``u_reset_sync``
+     - two-stage synchroniser of ``core_rst_n``, bypassed by ``test_mode``
+   * - ``vdi_sync``
+     -
+     - two-stage synchroniser of one bit
+   * - ``vdi_clock_gate``
+     -
+     - wrapper of ``sg13g2_slgcp_1``, test enable on ``test_mode``
+   * - ``vdi_ahb_slave``
+     - ``u_ahb_slave``
+     - AHB-Lite data phase, size and address checks, hclk side of the crossing
+   * - ``vdi_cdc_handshake``
+     - ``u_cdc``
+     - four-phase request and acknowledge with held address, data and answer
+   * - ``vdi_regs``
+     - ``u_regs``
+     - registers, counters, access rules, mask window requests
+   * - ``vdi_pixel_in``
+     - ``u_pixel_in``
+     - E1 pin registers, beat counter, pattern open and close, tag checks, started vector
+   * - ``vdi_mask_store``
+     - ``u_mask_store``
+     - four mask SRAMs, read addressing, capture and weight registers
+   * - ``vdi_sram_mask``
+     - ``u_mask0`` .. ``u_mask3``
+     - 1024x64 macro with its input pin registers
+   * - ``vdi_weight_lane``
+     - ``gen_lane[0..7].u_lane``
+     - four products of one pixel
+   * - ``vdi_adder_tree``
+     - ``gen_tree[0..3].u_tree``
+     - beat sum of one mask over eight lanes
+   * - ``vdi_moments``
+     - ``u_moments``
+     - beat intensity and first moments
+   * - ``vdi_running_sum``
+     - ``gen_sum[0..6].u_sum``
+     - 36-bit add with clear, one per sum
+   * - ``vdi_accumulator``
+     - ``u_accumulator``
+     - four accumulator SRAMs, prefetch, saturating add, write-back
+   * - ``vdi_sram_acc``
+     - ``u_acc0`` .. ``u_acc3``
+     - 256x64 macro with its input pin registers
+   * - ``vdi_result_out``
+     - ``u_result_out``
+     - four result beats at the pins
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a pattern's last beat is on the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - edge
+     - action
+     - unit
+   * - E1
+     - beat, sop and tag registered at the pins. Mask SRAM address and enable registered in the pin registers, from the beat count
+     - ``vdi_pixel_in``
+   * - E2
+     - mask address latched by the active SRAM pair
+     - ``vdi_mask_store``
+   * - E3
+     - mask data captured within 60 um of the macro pins
+     - ``vdi_mask_store``
+   * - E4
+     - weights of the active pair selected by beat bit 10 and registered at the lanes, zero for a disabled mask
+     - ``vdi_mask_store``
+   * - E5
+     - 32 products registered
+     - ``vdi_weight_lane``
+   * - E6
+     - four mask beat sums, beat intensity and moments registered
+     - ``vdi_adder_tree``, ``vdi_moments``
+   * - E7
+     - seven running sums (36-bit add with clear)
+     - ``vdi_running_sum``
+   * - E8
+     - saturating add with the prefetched record, flags
+     - ``vdi_accumulator``
+   * - E9..E12
+     - result beats 0..3 registered at the pins
+     - ``vdi_result_out``
+   * - E10
+     - write-back of a record that is not of the last pass
+     - ``vdi_accumulator``
+
+The fourth beat is on the pins in cycle 12, so the result latency is 12 cycles, two
+inside the limit of 14. The pixel beat travels E1 to E4 alongside the mask read, so it
+reaches the lanes with its weights.
+
+Widths
+~~~~~~
+
+- A product is 12-bit unsigned times 4-bit signed, at most 4095 x -8 = -32,760 in magnitude, so 16 bits signed. A beat sum of eight products takes 19 bits.
+- The beat intensity is at most 8 x 4095, 15 bits. The beat moment in x is ``8c S + L``, where ``c`` is the beat's column group, ``S`` the beat intensity and ``L = sum l p_l``. The beat moment in y is ``y S``.
+- Over a pattern a mask sum is at most 4095 x 8 x 16,384 = 5.4e8 in magnitude and MX or MY at most 8,128 x 128 x 4095 = 4.26e9, both below 2^35. The running sums are therefore plain 36-bit adders, and saturation lives only in the accumulator add.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - macro
+     - count
+     - use
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 4
+     - ``M0``, ``M1`` hold beats 0..1023 and ``M2``, ``M3`` beats 1024..2047. ``M0`` and ``M2`` give lanes 0..3, ``M1`` and ``M3`` lanes 4..7. Lane ``j`` of a word is bits ``16j+15:16j``
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 4
+     - ``A0..A3`` hold record words 0..3 of each position
+
+- One mask pair is read each beat, and the other pair has ``A_MEN`` low.
+- The accumulator record of a pattern of pass 1 or later is read at its beat 32 and held. The previous pattern's write-back is done by beat 12 of the next pattern, so a position visited twice in a row reads the new record. Pass 0 never reads.
+- The started vector is 256 flops, updated in pattern order at the pattern's opening and closing beats.
+- Each macro sits behind a wrapper that ties ``A_DLY`` high and the BIST inputs low, and drives every functional pin from a register with no reset. The logic that feeds those registers is reset synchronously from the synchronised core reset, so no pin of a macro can change except at a clock edge, also when ``core_rst_n`` falls.
+- AHB mask accesses use the same pin registers and the E3 capture registers. They are only served while ``ENABLE`` and BUSY are clear, so they never meet the pixel stream.
+
+Resets
+------
+
+The core domain is reset synchronously from ``core_rst_n`` after a two-stage
+synchroniser with no reset of its own. An asynchronously reset register that fed the
+SRAM pin registers could change their inputs inside the setup window when the reset
+falls, which static timing does not check, so no such register is used in the core
+domain. The hclk flops take ``ahb_hresetn`` directly. The registers that hold the
+address, write data and answer across the crossing have no reset and are loaded only
+while a request or an acknowledge is being prepared, so neither reset can change them
+while the other domain samples them. The interface note derives the minimum lengths.
+
+Clock gating
+------------
+
+Clock gates (``vdi_clock_gate``) gate each lane stage on its beat valid bit, each mask's
+weight and product registers on its MASK_ENABLE bit, and the prefetch, record and
+result registers, which load once a pattern. A disabled mask's registers load zero for
+two cycles after the bit clears, before they are gated.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle. The eight macros take 1.43 mm2. With about 0.33 mm2 of
+logic at 50% utilisation the core is about 2,650 x 1,325 um.
+
+.. code-block:: text
+
+    +--------+--------------------------------+--------+
+    |  M0 R0 |   AHB slave, CDC, regs (left)  | M1 MY  |
+    |  pins v|                                | pins v |
+    +--------+  mask capture         capture  +--------+
+    | A0 R0  |                                | A2 MY  |
+    |  chan >|  lanes 0-3 | moments | lanes 4-7| < chan |
+    | A1 MX  |  running sums, accumulator add | A3 R180|
+    +--------+  mask capture         capture  +--------+
+    |  M2 MX |   pixel in      result out     | M3 R180|
+    |  pins ^|                                | pins ^ |
+    +--------+--------[ pixel ][ result ]-----+--------+
+
+- The pixel and result ports sit at the bottom centre in the order of the pin-order file. AHB pins sit on the left edge and test pins on the right.
+- Every macro keeps its pin edge horizontal and faces the central band.
+- The AHB slave, crossing and registers sit at the top left, near the AHB pins.
+
+Test
+----
+
+Full scan in eight chains balanced within 10%, on ``sg13g2_sdfrbp`` flops, stitched by
+our own script by location. The hclk flops start chain 7, which continues into core
+flops behind a ``sg13g2_dllrq_1`` lockup latch. No chain ends on a synchroniser's first
+stage. ``test_mode`` bypasses the core reset synchroniser and holds the clock gates
+open.
