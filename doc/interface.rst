@@ -245,7 +245,9 @@ The record is sent as four beats on consecutive cycles, ``res_beat`` 0 to 3, wit
 The fourth beat of a result leaves at most 14 cycles after the pattern's last beat
 enters. Counting the ``core_clk`` edge that samples beat 2047 on the pins as edge 0,
 the edge at which the receiver samples result beat 3 is edge 12. The result port has
-no back-pressure. Results leave in the order in which their patterns close.
+no back-pressure. Results leave in the order in which their patterns close. While
+``res_valid`` is low, ``res_beat``, ``res_pos`` and ``res_data`` keep the values of the
+last result beat. They are undefined before the first result after power-up.
 
 AHB-Lite slave
 --------------
@@ -323,9 +325,11 @@ Registers
      - bits 15:0, records in which an add saturated, saturating
 
 Unused register bits read 0 and ignore writes. BUSY is set while a closed pattern is
-still in the pipeline, its accumulator update or its result output. An open pattern
+still in the pipeline, its accumulator update or its result output. A pattern dropped
+for its tag also sets BUSY while its last beat passes the pipeline. An open pattern
 does not set BUSY. A sticky STATUS bit is set whenever its counter would increment,
-including when the counter has saturated. ACCESS_ERROR is set by every access that the
+including when the counter has saturated. An event in the same cycle as a write that
+clears its counter or sticky bit is kept, so the counter reads 1 and the bit stays set. ACCESS_ERROR is set by every access that the
 core answers with ERROR.
 
 Mask window
@@ -400,9 +404,12 @@ the core reset after at most two ``core_clk`` cycles (synchroniser) plus three
 4 x 20 ns + 2 x 9.523 ns = 99 ns, or 11 ``core_clk`` cycles. The core's own request
 synchroniser then needs two more cycles to read the withdrawn request, giving 13. The
 pipeline flush needs 14 cycles, which the synchronous reset covers in one. We specify
-32 cycles (305 ns), more than twice the need. The AHB reset must cover the core's
-request synchroniser seeing the reset (two ``core_clk`` cycles plus the ``ahb_hresetn``
-synchroniser, under 40 ns), which two ``ahb_hclk`` cycles do. We specify four.
+32 cycles (305 ns), more than twice the need. The AHB reset must outlast an access that the core has
+already taken, so that its answer is dropped before the slave can make a new request.
+The longest core access, from taking the request to raising the acknowledge, is six
+``core_clk`` cycles (57 ns), and the core needs two more cycles to see the reset through
+its synchroniser, 76 ns in all. Four ``ahb_hclk`` cycles (80 ns) cover it, so we specify
+four.
 
 Test mode
 ---------
