@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Usage: checks/reset_xprop/run.sh rtl|NETLIST [OUT] [RTL_ROOT]
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+source=${1:?rtl or a netlist}
+out=${2:-build/checks/reset_xprop}
+rtl_root=${3:-.}
+mkdir -p "$out"
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+models=("$(dirname "$cells")/sg13g2_udp.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells")
+
+if [ "$source" = rtl ]; then
+    design=($(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' "$rtl_root"))
+else
+    design=("$source")
+fi
+
+iverilog -g2012 -DFUNCTIONAL -o "$out/sim.vvp" -s reset_xprop_tb \
+    checks/reset_xprop/reset_xprop_tb.sv "${design[@]}" "${models[@]}" >"$out/compile.log" 2>&1 || {
+    cat "$out/compile.log"
+    echo "X-CHECK FAIL: compile"
+    exit 1
+}
+timeout 600 vvp -n "$out/sim.vvp" >"$out/sim.log" 2>&1 || true
+grep "X-CHECK" "$out/sim.log" || true
+grep -q "^X-CHECK PASS$" "$out/sim.log"

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# The four-state check must pass on the RTL and fail on a copy whose res_valid has no reset.
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+root=$PWD
+out=build/checks/reset_xprop_selftest
+rm -rf "$out"
+mkdir -p "$out/bad"
+cp -r rtl "$out/bad/"
+(cd "$out/bad" && patch -s -p1 < "$root/tests/cases/reset_xprop_no_reset.patch") || { echo "X-CHECK SELFTEST FAIL: patch"; exit 1; }
+
+checks/reset_xprop/run.sh rtl "$out/good"
+good=$?
+checks/reset_xprop/run.sh rtl "$out/bad_run" "$out/bad"
+bad=$?
+if [ $good -ne 0 ]; then
+    echo "X-CHECK SELFTEST FAIL: the RTL does not pass"
+    exit 1
+fi
+if [ $bad -eq 0 ] || ! grep -q "res_valid is x" "$out/bad_run/sim.log"; then
+    echo "X-CHECK SELFTEST FAIL: the damaged RTL was not caught"
+    exit 1
+fi
+echo "X-CHECK SELFTEST PASS"
