@@ -1,0 +1,21 @@
+# save_image works only inside the GUI, so the database is read here and the
+# headless GUI sources this file a second time to draw it.
+if {![gui::enabled]} {
+    read_db $::env(VDI_PICTURE_ODB)
+    gui::show "source [info script]" false
+} else {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible false
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+
+    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+    save_image -resolution [expr {$height / 400.0}] $::env(VDI_PICTURE_PNG)
+}
