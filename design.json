@@ -32,7 +32,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=random", "+test=saturation", "+test=abort", "+test=ahb", "+test=core_reset", "+test=ahb_reset", "+test=both_resets", "+test=review"]
+    "plusargs": ["+test=workload", "+test=random", "+test=saturation", "+test=abort", "+test=ahb", "+test=core_reset", "+test=ahb_reset", "+test=both_resets", "+test=review", "+test=started"]
   },
   "spec": "doc/interface.rst",
   "model": "model/vdi_model.py",

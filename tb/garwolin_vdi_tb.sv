@@ -24,6 +24,7 @@ module garwolin_vdi_tb;
   localparam int OP_MARK = 8'h12;
   localparam int OP_RESET_STREAM = 8'h13;
   localparam int OP_WATCHDOG = 8'h14;
+  localparam int OP_RESET_QUEUE = 8'h15;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] ERROR = 2'd1;
@@ -385,6 +386,10 @@ module garwolin_vdi_tb;
   int results_checked;
   int results_dropped;
   int latency_max;
+  bit held_known;
+  logic [1:0] held_beat;
+  logic [7:0] held_pos;
+  logic [63:0] held_data;
 
   function automatic logic [63:0] expected_word(input int index, input int beat);
     return result_mem[index][64 * beat +: 64];
@@ -399,6 +404,7 @@ module garwolin_vdi_tb;
       return;
     // With test_mode high the sums are not judged, only that the core reset acts at the first edge.
     if (test_mode) begin
+      held_known = 1'b0;
       if (core_reset_edge > 0 && edge_number > core_reset_edge && edge_number <= core_reset_edge + 40)
         check(!res_valid, "res_valid high one cycle after core_rst_n fell with test_mode high");
       return;
@@ -408,6 +414,24 @@ module garwolin_vdi_tb;
       results_dropped += close_queue.size() + int'(result_open);
       close_queue.delete();
       result_open = 1'b0;
+    end
+
+    // Beat, position and data hold the last result beat while res_valid is low, also through a core reset.
+    if (res_valid === 1'b1) begin
+      held_known = 1'b1;
+      held_beat = res_beat;
+      held_pos = res_pos;
+      held_data = res_data;
+    end else if (held_known) begin
+      checks++;
+      group_checks++;
+      if (res_beat !== held_beat || res_pos !== held_pos || res_data !== held_data) begin
+        fail($sformatf("result port moved with res_valid low: beat %0d position %0d data %016h, last beat %0d position %0d data %016h",
+                       res_beat, res_pos, res_data, held_beat, held_pos, held_data));
+        held_beat = res_beat;
+        held_pos = res_pos;
+        held_data = res_data;
+      end
     end
 
     if (res_valid) begin
@@ -835,6 +859,49 @@ module garwolin_vdi_tb;
     settle_after_reset();
   endtask
 
+  // Core reset falling at each offset into a queue of back-to-back mask accesses, so that it meets
+  // a transfer in every phase of the slave, including one that waits for the previous acknowledge.
+  task automatic reset_queue(input logic [31:0] seed, input int offsets, input int mode);
+    localparam int FIRST = 5000;
+    localparam int COUNT = 8;
+    int ids[COUNT];
+    logic [31:0] original;
+    logic [31:0] written;
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int offset = 0; offset < offsets; offset++) begin
+      for (int index = 0; index < COUNT; index++) begin
+        original = mask_word(seed, FIRST + index, mode);
+        written = ~original ^ 32'(offset);
+        ids[index] = ahb_push(transfer(index % 2 == 0, MASK_BASE + 16'(4 * (FIRST + index)), written));
+      end
+      while (!xfer_start.exists(ids[2]))
+        @(posedge core_clk);
+      core_cycles(offset);
+      core_reset_pulse(32);
+      ahb_wait(ids[COUNT - 1]);
+      settle_after_reset();
+      for (int index = 0; index < COUNT; index++) begin
+        original = mask_word(seed, FIRST + index, mode);
+        written = ~original ^ 32'(offset);
+        check(xfer_resp[ids[index]] == OKAY || xfer_resp[ids[index]] == ERROR,
+              $sformatf("offset %0d: transfer %0d of the queue was not answered", offset, index));
+        if (index % 2 == 1 && xfer_resp[ids[index]] == OKAY)
+          check(xfer_data[ids[index]] == original, $sformatf("offset %0d: mask word %0d read as %08h, expected %08h",
+                                                             offset, FIRST + index, xfer_data[ids[index]], original));
+        if (index % 2 == 0) begin
+          ahb_call(0, MASK_BASE + 16'(4 * (FIRST + index)), 0, response, value);
+          check(response == OKAY, "mask read after a reset refused");
+          if (xfer_resp[ids[index]] == OKAY)
+            check(value == written, $sformatf("offset %0d: mask word %0d written with OKAY reads %08h", offset, FIRST + index, value));
+          else
+            check(value == written || value == original, $sformatf("offset %0d: mask word %0d refused reads %08h", offset, FIRST + index, value));
+          ahb_expect(1, MASK_BASE + 16'(4 * (FIRST + index)), original, OKAY, 0);
+        end
+      end
+    end
+  endtask
+
   // BUSY PROBE
   task automatic busy_check();
     real start;
@@ -989,6 +1056,7 @@ module garwolin_vdi_tb;
         end
         OP_SWEEP: sweep(int'(a[3:0]), int'(a[7:4]), b, int'(c), int'(d));
         OP_RESET_STREAM: reset_stream(b, c, int'(d));
+        OP_RESET_QUEUE: reset_queue(b, int'(c), int'(d));
         OP_WATCHDOG: watchdog_ns = real'(a) * 1.0e3;
         OP_GROUP: begin
           end_group();
@@ -1056,6 +1124,7 @@ module garwolin_vdi_tb;
     results_checked = 0;
     results_dropped = 0;
     latency_max = 0;
+    held_known = 1'b0;
     probe_left = 0;
     probe_count = 0;
     probe_delay = 0;

@@ -35,6 +35,7 @@ OP_TEST_MODE = 0x11
 OP_MARK = 0x12
 OP_RESET_STREAM = 0x13
 OP_WATCHDOG = 0x14
+OP_RESET_QUEUE = 0x15
 
 # SWEEP KINDS
 SWEEP_CORE = 0
@@ -551,6 +552,11 @@ def core_reset_run():
     script.model.core_reset()
     script.check_registers()
 
+    script.group("reset queue")
+    script.op(OP_RESET_QUEUE, 0, script.mask_seed, 24, script.mask_mode)
+    script.model.core_reset()
+    script.check_registers()
+
     script.group("mid traffic")
     random_state(script, 1000)
     script.core_reset()
@@ -775,7 +781,81 @@ def review():
     return script
 
 
-RUNS = [workload, random_run, saturation, abort_run, ahb_run, core_reset_run, ahb_reset_run, both_resets_run, review]
+def gapped(script, position, passes, cuts, mode=RANDOM):
+    """One pattern with idle cycles inside: cuts holds (beat, gap) pairs, the gap following that beat."""
+    seed = script.rng.getrandbits(32) | 1
+    first = True
+    sent = 0
+    for beat, gap in sorted(cuts) + [(vdi.BEATS - 1, 0)]:
+        script.pix(beats=beat + 1 - sent, tag=passes << 8 | position, seed=seed, mode=mode, gap=gap, sop=first)
+        sent = beat + 1
+        first = False
+
+
+def started_run():
+    script = Script("started", 10, watchdog_ms=16)
+    rng = script.rng
+    start(script, 0x57A27ED1)
+
+    script.group("gaps")
+    script.line(8, 2)
+    script.enable()
+    cuts = [
+        [(0, 1)],
+        [(40, 3)],
+        [(2046, 5)],
+        [(10, 2), (500, 7), (1023, 1), (1900, 4)],
+        [(beat, 1) for beat in range(0, 2047, 97)],
+        [(31, 1), (32, 2), (33, 1)],
+        [(1023, 9)],
+        [(beat, 1 + beat % 3) for beat in range(1, 2047, 211)],
+    ]
+    for passes in range(2):
+        for position in range(8):
+            gapped(script, position, passes, cuts[(position + 3 * passes) % len(cuts)],
+                   mode=DIFFRACTION if position % 2 else RANDOM)
+    script.drain()
+    # Single beats with a one-cycle gap after each keep every gated stage loading every other cycle.
+    script.pattern(5, 0, beats=700)
+    script.pix(sop=False, beats=1, gap=1, repeat=1347)
+    script.pix(sop=False, beats=1, gap=3)
+    script.pattern(5, 1, beats=1, gap=3)
+    script.pix(sop=False, beats=1, gap=1, repeat=2046)
+    script.pix(sop=False, beats=1)
+    script.drain()
+    script.check_registers()
+    script.enable(0)
+
+    script.group("last aborts")
+    # A sop in the slot of beat 2047 aborts a pattern of the last pass, which then sends no result.
+    for passes in (1, 2):
+        script.line(4, passes)
+        script.enable()
+        script.pattern(0, passes - 1, beats=2047)
+        script.pattern(1, passes - 1, beats=2047, gap=2)
+        script.pattern(2, passes - 1)
+        script.drain()
+        script.check_registers()
+        script.enable(0)
+
+    script.group("started bits")
+    # Pass 0 is skipped, so every position is read once expecting its bit clear (pass 1) and once
+    # expecting it set (pass 2). Each read follows a long pattern of another position.
+    script.line(256, 3)
+    script.enable()
+    script.pattern(rng.randrange(256), 1, beats=100)
+    seeds = [rng.getrandbits(32) | 1 for _ in range(16)]
+    for passes in (1, 2):
+        for position in range(256):
+            script.pattern(position, passes, seed=seeds[(position + passes) % 16])
+    script.drain()
+    script.check_registers()
+    script.enable(0)
+    return script
+
+
+RUNS = [workload, random_run, saturation, abort_run, ahb_run, core_reset_run, ahb_reset_run, both_resets_run, review,
+        started_run]
 
 if __name__ == "__main__":
     wanted = sys.argv[1:]
