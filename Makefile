@@ -12,7 +12,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place route gds signoff cells check-floorplan check-place ci-place early \
-        report-place congestion picture clean
+        report-place congestion picture clean ci
 
 # FLOW STAGES
 synth:
@@ -81,3 +81,7 @@ early:
 
 clean:
 	rm -rf $(WORK_HOME)
+
+# LANDING CHECKS
+ci:
+	checks/ci.sh

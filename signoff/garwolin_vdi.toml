@@ -20,3 +20,55 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en low gives the functional paths"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the ahb_hclk and core_clk parts of scan chain 7, open while ahb_hclk is low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset pin passes a two-stage synchroniser, and the core is reset synchronously from its second stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["ahb_hresetn"]
+to = ["u_cdc.u_ahb_reset_sync.stage1_q"]
+reason = "the core side sees the AHB reset through a two-stage synchroniser and then ignores the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_q", "u_cdc.ack_q"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_sync.sync_out"]
+to = ["u_cdc.u_core_reset_sync.stage1_q"]
+reason = "the slave sees the core's reset state through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_address_q", "u_cdc.held_write_q", "u_cdc.held_wdata_q"]
+reason = "held by the slave from before the request rises until the acknowledge is seen, and taken by the core only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.host_rdata", "u_cdc.host_error"]
+reason = "the answer is held by the core from before the acknowledge rises until the request falls, and taken by the slave only after the synchronised acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a transfer is taken on htrans[1] alone, since NONSEQ and SEQ are served alike and IDLE and BUSY alike"

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: checks/reset_xprop/run.sh rtl|NETLIST [OUT] [RTL_ROOT]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 

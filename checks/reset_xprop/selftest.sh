@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# The four-state check must pass on the RTL and fail on a copy whose res_valid has no reset.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD

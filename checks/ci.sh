@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failed_names=()
+
+record() {
+    local name=$1
+    local status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "CI PASS $name"
+    else
+        failed=$((failed + 1))
+        failed_names+=("$name")
+        echo "CI FAIL $name (exit $status)"
+    fi
+}
+
+# FUNCTION: bench, coverage and mutants on the RTL
+# Run alone, so that the bench's time limit is not judged on a loaded machine.
+signoff run signoff/garwolin_vdi.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/function" \
+    >"$out/function.log" 2>&1
+record "signoff lock, design, bench, coverage, mutants" $?
+tail -n 25 "$out/function.log"
+
+# FOUR-STATE RESET
+checks/reset_xprop/selftest.sh >"$out/reset_xprop.log" 2>&1
+record "four-state reset check and its damaged copy" $?
+tail -n 3 "$out/reset_xprop.log"
+
+# FLOW THROUGH PLACEMENT
+make place >"$out/place.log" 2>&1
+record "flow through placement" $?
+tail -n 20 "$out/place.log"
+
+placed=build/flow/results/ihp-sg13g2/garwolin_vdi/base/3_place.odb
+if [ -f "$placed" ]; then
+    openroad -python -exit checks/floorplan_check.py -- "$placed" >"$out/floorplan.log" 2>&1
+    record "floorplan and scan targets" $?
+    cat "$out/floorplan.log" | grep -v "^OpenROAD\|license" | tail -n 30
+
+    # the check must reject a damaged floorplan
+    openroad -python -exit tests/cases/damage_floorplan.py -- "$placed" "$out/damaged.odb" >"$out/damage.log" 2>&1
+    if openroad -python -exit checks/floorplan_check.py -- "$out/damaged.odb" >"$out/floorplan_damaged.log" 2>&1; then
+        record "floorplan check rejects a damaged floorplan" 1
+    else
+        missing=0
+        for expected in "orientation" "pin order" "keep-out" "sram:"; do
+            grep -q "FAIL .*$expected" "$out/floorplan_damaged.log" || missing=1
+        done
+        record "floorplan check rejects a damaged floorplan" $missing
+    fi
+
+    signoff run signoff/garwolin_vdi.toml --early "$placed" --out "$out/early" >"$out/early.log" 2>&1
+    record "signoff early on the placed database" $?
+    tail -n 15 "$out/early.log"
+
+    checks/scan_shift/run.sh "$placed" >"$out/scan_shift.log" 2>&1
+    record "scan shift simulation and its broken chain" $?
+    tail -n 12 "$out/scan_shift.log"
+else
+    record "placed database present" 1
+fi
+
+echo "CI: failed: ${failed_names[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
