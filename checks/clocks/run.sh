@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+database=${1:?usage: checks/clocks/run.sh DATABASE [SPEF]}
+spef=${2:-}
+out=build/checks/clocks/$(basename "$database" .odb)
+corners=${CLOCK_CORNERS:-slow fast typ}
+modes=${CLOCK_MODES:-func shift}
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/extracted.spef
+
+if [ ! -f "$database" ]; then
+    echo "CLOCKS FAIL: $database not found"
+    exit 2
+fi
+if [ -n "$spef" ] && [ ! -f "$spef" ]; then
+    echo "CLOCKS FAIL: $spef not found"
+    exit 2
+fi
+
+# The first session extracts the routed wires once, and the others read its SPEF.
+failed=()
+for corner in $corners; do
+    for mode in $modes; do
+        log=$out/$corner-$mode.log
+        CLOCK_DB=$database CLOCK_CORNER=$corner CLOCK_MODE=$mode CLOCK_SPEF=$spef \
+            CLOCK_WRITE_SPEF=$out/extracted.spef \
+            timeout 3600 openroad -exit -no_init -threads 2 checks/clocks/clock_tree.tcl >"$log" 2>&1
+        status=$?
+        grep -E "^(utilisation|parasitics|clock tree|core_clk|ahb_hclk|clock slew|note|VIOLATION|ERROR|CLOCKS)" "$log" \
+            | grep -v "^clock slew [0-9]"
+        if [ $status -ne 0 ]; then
+            failed+=("$corner-$mode")
+            grep -q "^CLOCKS" "$log" || echo "CLOCKS FAIL: session $corner $mode ended with status $status, see $log"
+        fi
+        if [ -z "$spef" ] && [ -f "$out/extracted.spef" ]; then
+            spef=$out/extracted.spef
+        fi
+    done
+done
+
+if [ ${#failed[@]} -gt 0 ]; then
+    echo "CLOCKS FAIL in ${failed[*]}"
+    exit 1
+fi
+echo "CLOCKS PASS at every corner and mode"
