@@ -1,0 +1,297 @@
+Garwolin-VDI integration notes
+==============================
+
+Garwolin-VDI is placed on the chip beside the frame receiver, with its pixel
+and result ports facing the receiver's pins on its bottom edge. The block is
+hardened flat on IHP SG13G2 and is handed over as a set of views written from
+one routed database. The chip places it as it is: no pin, layer or constraint
+of the block changes at integration, and none of the frame receiver's.
+
+Views
+-----
+
+``make views`` reads the final database of the flow (``6_final.odb``) and
+writes every view into ``build/views/``. The same run checks the views and
+ends with ``VIEWS PASS`` or ``VIEWS FAIL``. Its figures are kept in
+``build/views/summary.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - view
+     - file in ``build/views/``
+     - contents
+   * - layout
+     - ``garwolin_vdi.gds``
+     - the flow's GDS of the same database
+   * - abstract
+     - ``garwolin_vdi.lef``
+     - outline, pins and obstructions, described below
+   * - timing model
+     - ``lib/garwolin_vdi_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one Liberty cell ``garwolin_vdi`` per corner, functional mode
+   * - netlist
+     - ``garwolin_vdi.v``, ``garwolin_vdi_power.v``
+     - without fill cells and supplies, and with every cell and the supply pins
+   * - parasitics
+     - ``spef/garwolin_vdi_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - one SPEF per corner
+   * - constraints
+     - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - the block's SDC of both modes
+   * - pin order
+     - ``pin_order``
+     - bottom-edge order, the same as the frame receiver's
+   * - rules
+     - ``rules/*.tcl``
+     - the manufacturability rule scripts and the track grid
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C, SRAMs at -55 C). Each timing model is written in an OpenROAD session of
+its own with only that corner's Liberty loaded. With two corners in one session
+the fast model takes the slow corner's clock-to-output, which hides hold misses
+at the chip. The model is written from the functional SDC without its
+``set_driving_cell``, because ``write_timing_model`` would otherwise add the
+clock port's driver to every arc, and the chip's own driver is counted by the
+chip.
+
+The SPEF of a corner is sign-off's extraction of that corner when ``make
+signoff`` has run on the same database, and otherwise an extraction with the
+platform's rules at nominal RC for all three corners. The summary names the
+source of each. The timing models are written with the same parasitics.
+
+The checks of a views run are:
+
+- the LEF has every port of the database with its direction, layer and shapes, the die size, no shape on TopMetal2, and every reserved track open;
+- each Liberty view has every port, with setup and hold arcs from ``core_clk`` on the pixel inputs and from ``ahb_hclk`` on the AHB inputs, and clock-to-output arcs on the result and AHB outputs;
+- at every load, the fast view's clock-to-output and clock tree path are below 80% of the slow view's, and the typical view's lie between the two.
+
+A view that cannot be written or read fails the run. Two test cases show that
+the checks reject bad views. ``tests/cases/views_wrong_corner.sh`` writes a
+fast model in a session with the slow corner also loaded, and
+``tests/cases/views_kept_obstructions.sh`` writes an abstract that keeps the
+flow's reserved-track obstructions.
+
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze. In run 03 the die is 2,797.2 x 1,398.6 um
+with its origin at (0, 0), and the core is 2,721.6 x 1,360.8 um from
+(33.6, 18.9). ``make views`` prints the size and the pins of the database it
+reads. Every signal pin is 0.20 um wide and 1.0 um deep and touches the die
+edge.
+
+.. list-table:: Pins in run 03
+   :header-rows: 1
+   :widths: 12 12 36 40
+
+   * - edge
+     - layer
+     - ports
+     - position
+   * - bottom
+     - Metal2
+     - ``core_*``, ``pix_*``, ``res_*`` (187 pins)
+     - x from 1,175.04 to 1,621.44 um, 2.40 um pitch, in the order of ``pin_order``
+   * - left
+     - Metal3
+     - ``ahb_*`` (92 pins)
+     - y from 889.98 to 1,004.64 um, 1.26 um pitch
+   * - right
+     - Metal3
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18 pins)
+     - y from 936.60 to 958.02 um, 1.26 um pitch
+
+The block is placed in R0. Mirrored about the vertical axis the reserved
+Metal4 tracks would leave the chip's grid, since the die width is not a
+multiple of the Metal4 pitch, and mirrored about the horizontal axis the pixel
+and result pins would face away from the frame receiver.
+
+Supplies
+--------
+
+The supply pins are the TopMetal1 stripes of the block's power grid. There are
+27 VDD and 27 VSS stripes, each 4.0 um wide, running vertically from y = 18.68
+to 1,379.92 um. The nets alternate every 50.4 um, with the first VSS stripe at
+x = 51.6 um and the first VDD stripe at x = 102.0 um. The chip connects them
+from TopMetal2 with TopVia2.
+
+The block's static IR drop is measured from its TopMetal1 pins, so the chip's
+own drop down to those pins adds to it.
+
+Routing over the block
+----------------------
+
+TopMetal2 belongs to the chip, and the block draws nothing on it. Chip wiring
+on TopMetal2 over the block, its power straps included, must keep the kit's
+TM2.bR rule: 5.0 um between two TopMetal2 lines where at least one is wider
+than 5.0 um and they run side by side for more than 50 um.
+
+On Metal4 and Metal5 every fifth track is left to the chip. The tracks follow
+``rules/track_grid.tcl``, counted from the block's origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - layer
+     - direction
+     - track pitch
+     - reserved tracks
+   * - Metal4
+     - vertical
+     - 0.48 um
+     - x = 2.4 k um, outside the macros only. Over a macro Metal4 is the macro's
+   * - Metal5
+     - horizontal
+     - 0.42 um
+     - y = 2.1 k um, over the whole block
+
+The chip routes on a reserved track at the layer's default width of 0.20 um,
+centred on the track. To use them, the block's origin must lie on the chip's
+own Metal4 and Metal5 track grid, at a multiple of 0.48 um in x and 0.42 um in
+y from the grid's offset. The chip's router then finds every reserved track on
+one of its own tracks.
+
+The abstract is drawn so that the router can use the reserved tracks and
+nothing else over the block:
+
+- Metal1 to Metal3 are covered by one obstruction over the core;
+- every Metal4 and Metal5 track that is not reserved carries an obstruction one wire wide (0.20 um), so a chip wire on a reserved track sees only narrow shapes and needs only the minimum spacing. One wide obstruction between two reserved tracks would call for the wider spacing of the technology's table and close the track;
+- TopMetal1 is covered apart from the supply pins;
+- the block's own shapes are written as drawn, without bloating.
+
+The flow keeps the reserved tracks free with obstructions of its own. They are
+left out of the LEF.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - port
+     - expectation
+   * - ``core_clk``
+     - 105 MHz (9.523 ns). It must run while ``core_rst_n`` is low.
+   * - ``ahb_hclk``
+     - 50 MHz (20 ns), asynchronous to ``core_clk``.
+   * - ``core_rst_n``
+     - Active low, asserted and released at any time, with no relation to ``core_clk``. It is synchronised inside the block by two stages. It must stay low for at least 32 ``core_clk`` cycles (305 ns).
+   * - ``ahb_hresetn``
+     - Active low, asserted asynchronously and released synchronously to ``ahb_hclk``, as AMBA defines it. It must stay low for at least four ``ahb_hclk`` cycles.
+   * - ``test_mode``
+     - Tied low in functional use. High only on the tester, where it bypasses the core reset synchroniser and holds every clock gate open.
+   * - ``scan_en``, ``scan_in``
+     - Held low in functional use. ``scan_out`` is not read then.
+
+Each reset can be asserted alone. The behaviour of the block at each reset is
+given in *Garwolin-VDI interface*, section Resets. In shift mode both clock pins are
+driven at 25 MHz by the tester from one source.
+
+Port budgets
+------------
+
+Each budget is measured from the block's mean clock arrival, which is the
+mean latency of the clock at the block's registers. The SDC gives it by taking
+the register nearest the mean as the reference pin of every input and output
+delay. The summary of a views run prints the mean arrival of both clocks at
+each corner. The chip must deliver its side of each path within the budget,
+counted from the clock edge as it arrives at that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - ports
+     - clock
+     - max (ns)
+     - min (ns)
+     - note
+   * - ``pix_valid``, ``pix_sop``, ``pix_tag``, ``pix_data`` (inputs)
+     - ``core_clk``
+     - 3.8
+     - 0.0
+     - driven by ``sg13g2_buf_4`` or stronger
+   * - ``res_valid``, ``res_beat``, ``res_pos``, ``res_data`` (outputs)
+     - ``core_clk``
+     - 4.8
+     - 0.0
+     - at most 10 fF of load
+   * - AHB inputs, ``ahb_hresetn`` included
+     - ``ahb_hclk``
+     - 9.0
+     - 0.0
+     - driven by ``sg13g2_buf_4`` or stronger
+   * - AHB outputs
+     - ``ahb_hclk``
+     - 9.0
+     - 0.0
+     - at most 10 fF of load
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - ``core_clk``
+     - 16.0
+     - 0.0
+     -
+
+The input delay is the time after the clock edge at which the chip's signal
+arrives at the block's pin, and the output delay is the time that the chip
+needs after the block's pin before its next clock edge. The minimum of 0.0 ns
+means that the chip may change an input right at the clock edge.
+
+``core_rst_n``, and ``ahb_hresetn`` where it enters the core side's reset
+synchroniser, have no hold check and a bound of 9.5 ns on their delay from
+the pin. The timing model still gives them arcs to ``core_clk`` (on
+``ahb_hresetn`` a hold arc as well), so the chip's constraints must bound
+them and cut their hold toward ``core_clk`` as the block's SDC does.
+
+The timing model is written in functional mode. ``test_mode``, ``scan_en`` and
+``scan_in`` are held by case analysis there and have no arcs. Shift mode is
+timed at the chip from the netlist, the SPEF and ``sdc/shift.sdc``. The model
+also lists VDD and VSS as plain input pins with no arcs, as OpenROAD writes
+them.
+
+Checks on run 03
+----------------
+
+The views were tried on the database of run 03 after the clock tree
+(``4_cts.odb``), before routing, with the wires estimated from placement. This
+trial writes no SPEF or GDS, and its timing figures will change with routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - mean clock arrival, ``core_clk`` (ns)
+     - 2.186
+     - 1.490
+     - 1.101
+   * - mean clock arrival, ``ahb_hclk`` (ns)
+     - 0.356
+     - 0.242
+     - 0.172
+   * - ports and arcs in the model
+     - 299, 452
+     - 299, 452
+     - 299, 452
+
+- The LEF check passed: 187 pins on the bottom edge, 92 on the left and 18 on the right, the supply stripes on TopMetal1, no TopMetal2 shape and every reserved track open. 4,441 reserved-track obstructions of the flow were left out.
+- The Liberty check passed on all three views. ``ahb_htrans[0]`` reaches no cell and has no arc, since a transfer is taken on ``ahb_htrans[1]`` alone.
+- The corner comparison passed. The highest ratio of fast to slow was 0.56, on the clock tree path of ``core_clk``. A fast model written with both corners loaded was rejected, with clock-to-output up to 1.08 times the slow view's.
+
+What the chip must keep
+-----------------------
+
+- The block is placed in R0 against the frame receiver, with its origin on the chip's Metal4 and Metal5 track grid.
+- The pins, their order and the die are used as delivered. The bottom-edge order is the one in ``pin_order``.
+- The chip routes over the block only on TopMetal2 and on the reserved tracks, at 0.20 um.
+- The supplies are connected from TopMetal2 to the TopMetal1 stripes, with TopMetal2 spacing that meets TM2.bR.
+- ``test_mode`` is tied low and ``scan_en`` and ``scan_in`` are held low in functional use.
+- The resets meet the minimum lengths above, and the clocks and port budgets are met as given.
+- All views come from one ``make views`` run on one database.
