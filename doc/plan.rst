@@ -178,10 +178,22 @@ The core domain is reset synchronously from ``core_rst_n`` after a two-stage
 synchroniser with no reset of its own. An asynchronously reset register that fed the
 SRAM pin registers could change their inputs inside the setup window when the reset
 falls, which static timing does not check, so no such register is used in the core
-domain. The hclk flops take ``ahb_hresetn`` directly. The registers that hold the
+domain. The hclk flops take ``ahb_hresetn`` directly. The core sees the AHB reset through an
+hclk register that the reset clears, not through the pin, because the pin arrives with
+9.0 ns of its 9.5 ns crossing bound already spent outside the block. The registers that hold the
 address, write data and answer across the crossing have no reset and are loaded only
 while a request or an acknowledge is being prepared, so neither reset can change them
 while the other domain samples them. The interface note derives the minimum lengths.
+
+Clock and power
+---------------
+
+- ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only, with a non-default rule of double width and spacing. Leaf nets use any signal layer.
+- The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
+- Every clock net keeps the library's fanout limit of 8.
+- The grid has Metal1 follow-pins on the 3.78 um rows, Metal4 and Metal5 straps, and TopMetal1 stripes as the block's supply pins. Metal5 straps also cross the SRAMs' Metal4 supply pins. Nothing is drawn on TopMetal2.
+- Grid and reserved tracks come from one track-grid definition. Metal4 tracks are 0.48 um apart, so every fifth one (reserved) is 2.40 um from the next. Metal5 tracks are 0.42 um apart, so reserved ones are 2.10 um apart. A strap of 1.40 um centred between two reserved Metal5 tracks leaves 0.35 um to each track centre, and 0.25 um to the edge of a 0.20 um wire on the track, above the 0.24 um that the kit needs beside wide metal. On Metal4 the same strap leaves 0.40 um.
+- Rails reach TopMetal1 through Metal4 straps, since a via stack straight up from a rail could land on a reserved Metal5 track.
 
 Clock gating
 ------------
@@ -223,3 +235,19 @@ our own script by location. The hclk flops start chain 7, which continues into c
 flops behind a ``sg13g2_dllrq_1`` lockup latch. No chain ends on a synchroniser's first
 stage. ``test_mode`` bypasses the core reset synchroniser and holds the clock gates
 open.
+
+Sizing
+------
+
+The number of masks moves the size most. We counted cells at the first synthesis
+(run 02, listed by unit in the runs folder). With ``NUM_MASKS = 4`` synthesis gives
+28,571 cells (3,699 flops) in 0.41 mm2, and placement 36,518 cells. Of the placed cells
+5,224 are tie cells, because every flop of the kit has a reset pin and each flop of the
+synchronously reset core domain, like each tied SRAM pin, gets its own tie. Without them
+the placed block has about 31,300 cells, nearest the planned 31,000, so ``NUM_MASKS``
+stays at 4. Three masks would remove about 3,800 cells.
+
+The first estimate of the plan (20,000 to 22,000 placed cells) was low. The lanes, adder
+trees and moments take 15,262 cells, twice the estimate, because their pipeline
+registers and product enables are counted with them. The corrected planned size is
+36,500 placed cells before the clock tree and hold repair, 31,300 of them without ties.

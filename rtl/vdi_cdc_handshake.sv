@@ -50,6 +50,19 @@ module vdi_cdc_handshake (
     end
   end
 
+  // AHB RESET STATE
+  // The core sees the AHB reset through this register, not the pin, so the
+  // crossing starts at an hclk edge and keeps its bound inside the block.
+  logic ahb_ready_q;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      ahb_ready_q <= 1'b0;
+    end else begin
+      ahb_ready_q <= 1'b1;
+    end
+  end
+
   assign host_idle   = ~request_q & ~ack_sync;
   assign host_answer = request_q & ack_sync;
 
@@ -78,7 +91,7 @@ module vdi_cdc_handshake (
 
   vdi_sync u_ahb_reset_sync (
     .clk      (core_clk),
-    .async_in (hresetn),
+    .async_in (ahb_ready_q),
     .sync_out (ahb_ready_sync)
   );
 

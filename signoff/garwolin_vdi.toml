@@ -42,10 +42,10 @@ modes = ["func"]
 reason = "the core reset pin passes a two-stage synchroniser, and the core is reset synchronously from its second stage"
 
 [[crossing]]
-scheme = "reset"
-from = ["ahb_hresetn"]
+scheme = "synchroniser"
+from = ["u_cdc.ahb_ready_q"]
 to = ["u_cdc.u_ahb_reset_sync.stage1_q"]
-reason = "the core side sees the AHB reset through a two-stage synchroniser and then ignores the request"
+reason = "the core side sees the AHB reset state through a two-stage synchroniser and then ignores the request"
 
 [[crossing]]
 scheme = "synchroniser"
