@@ -11,8 +11,8 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place route gds signoff cells check-floorplan check-place ci-place early \
-        report-place congestion picture clean ci
+.PHONY: synth floorplan place cts route gds signoff cells check-floorplan check-place ci-place early \
+        report-place report-stage congestion congestion-picture picture outline clean ci own-checks views
 
 # FLOW STAGES
 synth:
@@ -26,14 +26,42 @@ place:
 	$(FLOW) place
 	$(MAKE) --no-print-directory check-place
 
+cts:
+	$(FLOW) cts
+
 route:
 	$(FLOW) route
 
 gds:
 	$(FLOW) finish
 
+# The sign-off command first, then the measurements that it leaves to us. Every
+# step runs, and the target fails if any of them failed.
 signoff: gds
-	signoff run signoff/garwolin_vdi.toml
+	status=0; \
+	signoff run signoff/garwolin_vdi.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
+
+FINAL_ODB = $(RESULTS)/6_final.odb
+
+own-checks:
+	status=0; \
+	checks/run_own_checks.sh || status=1; \
+	checks/scan_shift/run.sh $(FINAL_ODB) || status=1; \
+	checks/reset_xprop/run.sh $(RESULTS)/6_final.v build/checks/reset_xprop_final || status=1; \
+	checks/reset_xprop/selftest.sh || status=1; \
+	openroad -python -exit checks/floorplan_check.py -- $(FINAL_ODB) || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+# The view checks must also reject a fast model from a two-corner session and an
+# abstract that keeps the reserved-track obstructions.
+views:
+	scripts/handoff/views.sh $(FINAL_ODB)
+	tests/cases/views_wrong_corner.sh
+	tests/cases/views_kept_obstructions.sh
 
 # CI: through global placement, then the checks on that database
 ci-place:
@@ -64,12 +92,33 @@ report-place:
 	    $(FLOW) run RUN_SCRIPT=scripts/place_report.tcl RUN_LOG_NAME_STEM=place_report_$$mode; \
 	done
 
+# The same with propagated clocks on a later stage, with SRAM input hold and
+# the hold cells
+REPORT_ODB ?= $(RESULTS)/4_cts.odb
+report-stage:
+	@for mode in $(MODES); do \
+	  VDI_REPORT_ODB=$(REPORT_ODB) VDI_REPORT_SDC=flow/constraints/$$mode.sdc \
+	    $(FLOW) run RUN_SCRIPT=scripts/stage_report.tcl \
+	    RUN_LOG_NAME_STEM=stage_report_$$(basename $(REPORT_ODB) .odb)_$$mode; \
+	done
+
 congestion:
 	VDI_CONGESTION_ODB=3_place.odb $(FLOW) run RUN_SCRIPT=scripts/congestion.tcl RUN_LOG_NAME_STEM=congestion_early
 
 picture:
 	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(RESULTS)/3_place.odb VDI_PICTURE_PNG=runs/placed.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+# Core outline from the first synthesis
+outline:
+	python3 scripts/outline.py $(WORK_HOME)/reports/ihp-sg13g2/garwolin_vdi/base/synth_stat.txt $(CHECK_LIBS)
+
+# Congestion map at global route, for the run records
+CONGESTION_ODB ?= $(RESULTS)/4_cts.odb
+CONGESTION_PNG ?= runs/congestion.png
+congestion-picture:
+	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(CONGESTION_ODB) VDI_PICTURE_PNG=$(CONGESTION_PNG) \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 $(OPENROAD) scripts/congestion_picture.tcl
 
 # Cells by unit at synthesis
 cells:

@@ -10,6 +10,18 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 models=("$(dirname "$cells")/sg13g2_udp.v" "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$cells")
 
+# Behind a clock tree a zero-delay flop output races the next flop's clock, so a
+# netlist runs on a copy of the cell models whose flop and latch outputs take 100 ps.
+if [ "$source" != rtl ]; then
+    mkdir -p "$out/models"
+    sed -E 's/^(\s*)buf \((Q|Q_N), (int_fwire_IQN?)\);/\1buf #0.1 (\2, \3);/' "$cells" >"$out/models/sg13g2_stdcell.v"
+    if [ "$(grep -c "buf #0.1 (Q" "$out/models/sg13g2_stdcell.v")" -lt 14 ]; then
+        echo "X-CHECK FAIL: flop outputs not delayed in the cell models"
+        exit 1
+    fi
+    models[-1]="$out/models/sg13g2_stdcell.v"
+fi
+
 if [ "$source" = rtl ]; then
     design=($(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' "$rtl_root"))
 else
