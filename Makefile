@@ -12,7 +12,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place cts route gds signoff cells check-floorplan check-place ci-place early \
-        report-place report-stage congestion congestion-picture picture outline clean ci own-checks views
+        report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views
 
 # FLOW STAGES
 synth:
@@ -108,6 +108,10 @@ congestion:
 picture:
 	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(RESULTS)/3_place.odb VDI_PICTURE_PNG=runs/placed.png \
 	  $(OPENROAD) scripts/layout_picture.tcl
+
+picture-routed:
+	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(RESULTS)/6_final.odb VDI_PICTURE_PNG=runs/routed.png \
+	  VDI_PICTURE_ROUTED=1 $(OPENROAD) scripts/layout_picture.tcl
 
 # Core outline from the first synthesis
 outline:

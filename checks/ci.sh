@@ -61,6 +61,11 @@ if [ -f "$placed" ]; then
     record "signoff early on the placed database" $?
     tail -n 15 "$out/early.log"
 
+    openroad -python -exit -threads 2 checks/manufacturability/measure_rules.py -- "$placed" --rules padding,tracks \
+        >"$out/rules.log" 2>&1
+    record "padding and reserved tracks on the placed database" $?
+    grep -v "^OpenROAD\|license" "$out/rules.log" | tail -n 8
+
     checks/scan_shift/run.sh "$placed" >"$out/scan_shift.log" 2>&1
     record "scan shift simulation and its broken chain" $?
     tail -n 12 "$out/scan_shift.log"

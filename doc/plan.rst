@@ -206,8 +206,14 @@ two cycles after the bit clears, before they are gated.
 Floorplan
 ---------
 
-The outline is a 2:1 rectangle. The eight macros take 1.43 mm2. With about 0.33 mm2 of
-logic at 50% utilisation the core is about 2,650 x 1,325 um.
+The outline is a 2:1 rectangle, fixed at RTL freeze from the first synthesis at 50%
+utilisation, counting standard cells and macros. The synthesised standard cells of the
+frozen RTL take 407,378 um2 (28,618 cells, ABC's 1,009 buffers left out) and the eight
+macros 1,428,507 um2, so 50% needs a core of 3,671,770 um2. In whole steps of five
+rows (18.9 um, which is also nine reserved Metal5 periods) that is a core of
+2,721.6 x 1,360.8 um (49.6% at synthesis) and a die of 2,797.2 x 1,398.6 um. The core
+origin sits at (33.6, 18.9) um, on the row grid and on both reserved-track grids.
+``make outline`` derives these figures from the synthesis report.
 
 .. code-block:: text
 
@@ -251,3 +257,12 @@ The first estimate of the plan (20,000 to 22,000 placed cells) was low. The lane
 trees and moments take 15,262 cells, twice the estimate, because their pipeline
 registers and product enables are counted with them. The corrected planned size is
 36,500 placed cells before the clock tree and hold repair, 31,300 of them without ties.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit dc780f0. The first routed run called for one change before
+the freeze: the core now reads the AHB reset through an hclk register, because the pin
+into the core's synchroniser missed its crossing bound. After the freeze an RTL change
+needs a reason from a report, a review or a failing test, and the outline above stays
+as it is.

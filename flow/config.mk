@@ -39,16 +39,18 @@ export ABC_CLOCK_PERIOD_IN_PS = 9523
 export REMOVE_ABC_BUFFERS     = 1
 
 # FLOORPLAN
-# The die is a 2:1 rectangle set by the core height, which is rounded down to
-# whole rows. The margins put the core origin on the row grid and on the
-# reserved-track grid of Metal4 (2.4 um) and Metal5 (2.1 um).
-export VDI_CORE_HEIGHT = 1325
+# The core is the 2:1 rectangle that holds the first synthesis at 50%, in
+# steps of five rows (make outline). The left and bottom margins put the core
+# origin on the row grid and on the reserved-track grid of Metal4 (2.4 um) and
+# Metal5 (2.1 um). The right margin is 8.4 um wider, so that the die is 2:1 as
+# well.
+export VDI_CORE_HEIGHT = 1360.80
 VDI_OUTLINE := $(shell awk -v height=$(VDI_CORE_HEIGHT) 'BEGIN { \
-  margin_x = 33.6; margin_y = 18.9; \
-  die_h = int(height / 3.78) * 3.78 + 2 * margin_y; die_w = 2 * die_h; \
-  printf "%.3f %.3f %.3f %.3f", margin_x, margin_y, die_w, die_h }')
-export CORE_AREA := $(shell echo $(VDI_OUTLINE) | awk '{ printf "%.3f %.3f %.3f %.3f", $$1, $$2, $$3 - $$1, $$4 - $$2 }')
-export DIE_AREA  := $(shell echo $(VDI_OUTLINE) | awk '{ printf "0 0 %.3f %.3f", $$3, $$4 }')
+  left = 33.6; bottom = 18.9; \
+  die_h = height + 2 * bottom; die_w = 2 * die_h; \
+  printf "%.3f %.3f %.3f %.3f %.3f %.3f", left, bottom, left + 2 * height, bottom + height, die_w, die_h }')
+export CORE_AREA := $(wordlist 1,4,$(VDI_OUTLINE))
+export DIE_AREA  := 0 0 $(wordlist 5,6,$(VDI_OUTLINE))
 
 export MAKE_TRACKS         = flow/hooks/make_tracks.tcl
 export FOOTPRINT_TCL       = flow/hooks/pins.tcl
@@ -63,6 +65,8 @@ export POST_PDN_TCL        = flow/hooks/post_pdn.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN      = 1
+export POST_GLOBAL_PLACE_TCL  = flow/hooks/scan_stitch.tcl
+export VDI_SCAN_CHAINS        = build/scan/chains.tsv
 export PRE_RESIZE_TCL         = flow/hooks/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL   = rules/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL  = flow/hooks/supply_connect.tcl
@@ -73,14 +77,23 @@ export TNS_END_PERCENT        = 100
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = rules/placement_padding.tcl
+export PRE_CTS_TCL            = flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = flow/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+# Routing took up to 0.16 ns of hold from the scan paths after repair at
+# placement parasitics (run 04), so repair aims 0.15 ns above the limit.
+export HOLD_SLACK_MARGIN      = 0.15
 
 # ROUTING
+# Signals stay on Metal2 to Metal5. TopMetal1 carries the supply only, and
+# TopMetal2 belongs to the chip.
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5
 export FASTROUTE_TCL         = flow/hooks/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL  = flow/hooks/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/hooks/supply_connect.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/hooks/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+# Antenna repair after detailed routing legalises its diodes too.
+export PRE_DETAIL_ROUTE_TCL  = rules/placement_padding.tcl
 
 # FINISH
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

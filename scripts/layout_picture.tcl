@@ -12,7 +12,10 @@ if {![gui::enabled]} {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible false
+    if {![info exists ::env(VDI_PICTURE_ROUTED)]} {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
+    gui::set_display_controls "Instances/Physical/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
 

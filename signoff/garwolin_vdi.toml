@@ -2,10 +2,13 @@ include = "signoff/garwolin_vdi.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/garwolin_vdi/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/garwolin_vdi/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/garwolin_vdi/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/garwolin_vdi/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
@@ -22,6 +25,14 @@ name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
 
 # SCAN
+# The locked budget of the scan ports is for shift. In functional use scan_out is
+# not read, so the SDC gives it a nominal budget and the usual load.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -69,7 +69,9 @@ set_false_path -hold -from [get_clocks ahb_hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_hclk]
 
 # SCAN PORTS
-# The chains carry data only in shift. In functional use scan_in is held low
-# and scan_out is not read, so neither has a functional path to time.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains carry data only in shift. In functional use scan_in is held low,
+# and scan_out is not read. A nominal 1 ns outside leaves the path from the
+# last flop of a chain, which can sit anywhere on the die, most of the cycle.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 1.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]

@@ -67,3 +67,11 @@ set_input_delay {*}$ahb_outside -min 0.0 $ahb_inputs
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
 set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0.0 $ahb_outputs
+
+# CLOCK CROSSING
+# In shift every flop loads its scan input, so the data paths from ahb_hclk
+# into core_clk flops end at D pins that are not selected, and their hold is
+# cut. The chain's own crossing through the lockup latch ends at SCD and
+# keeps its checks.
+set core_data_pins [get_pins -of_objects [all_registers -edge_triggered -clock core_clk] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ahb_hclk] -to $core_data_pins

@@ -3,9 +3,11 @@ source rules/track_grid.tcl
 # MACRO FLOORPLAN
 # Mask macros sit in the four corners, the accumulator pairs are stacked at
 # the left and right middle around a channel, and every pin edge faces the
-# horizontal centre line of the core.
+# horizontal centre line of the core. All data of a pair leaves its channel
+# through the mouth toward the centre, about 250 nets. At 100 um the mouth
+# had no horizontal track to spare at global route, so the channel is 150 um.
 namespace eval macro_plan {
-    variable channel 100.0     ;# between the pin edges of A0/A1 and of A2/A3
+    variable channel 150.0     ;# between the pin edges of A0/A1 and of A2/A3
     variable halo 5.0          ;# rows are cut this far around every macro
     variable pin_strip 20.0    ;# soft blockage beyond the halo on the pin edge
     variable orientations {M0 R0 M1 MY A0 R0 A1 MX A2 MY A3 R180 M2 MX M3 R180}

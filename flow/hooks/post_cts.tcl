@@ -5,8 +5,20 @@ set ::clock_tree_built 1
 read_sdc $::env(VDI_SDC_FILE)
 estimate_parasitics -placement
 
+# EARLY SRAM BRANCH
+source flow/hooks/sram_clock.tcl
+sram_clock::attach
+
+# SHIFT PATHS
+# From here on scan_en is left free and scan_in arrives as early as in shift,
+# so that hold repair also sees each chain from its port and from each flop to
+# the next. The func SDC on disk holds both constant.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_in[*]}]
+
 # REPAIR
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 global_connect
+sram_clock::report

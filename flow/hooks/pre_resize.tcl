@@ -4,3 +4,5 @@
 # The constants are lifted for this stage's electrical repair only. The SDC
 # on disk keeps them.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+source flow/hooks/tie_share.tcl
