@@ -61,17 +61,17 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - high
      - With every fifth track reserved, some rails had their via stack on a reserved track and could not reach TopMetal1.
      - Grid and reserved tracks from one track-grid definition, rails joined through Metal4 straps placed between reserved tracks.
-     - flow run: reserved-track measurement, grid, LVS and IR drop on the first routed database
+     - run 04 (first routed database): reserved tracks 0 by our measurement, and sign-off's grid, LVS and IR checks pass
    * - R10
      - medium
      - An early SRAM clock of 0.6 ns left -0.28 ns of hold at the SRAM inputs at the slow corner.
      - Early window of 0.9 to 1.2 ns, hold cells at the SRAM inputs budgeted.
-     - flow run: SRAM pin hold at slow and fast after the first clock tree, with the number of hold cells
+     - runs 04 and 05: SRAM pin hold at slow and fast after the tree and after routing, with the number of hold cells
    * - R11
      - medium
      - Itemised, the cell estimate reached about 20,000 placed cells, not 31,000.
      - Cells counted at the first synthesis, planned size corrected if still off, no padding.
-     - flow run: first synthesis, cells by unit
+     - run 02: first synthesis, cells by unit
    * - S1
      - high
      - An asynchronously reset control register feeding the reset-free SRAM pin registers could change their inputs inside the setup window when ``core_rst_n`` fell, and corrupt a mask word.
@@ -96,7 +96,7 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - medium
      - A 1.6 um Metal5 strap between reserved tracks left 0.15 um to a minimum wire on the track, below the kit's spacing.
      - Metal5 straps and via pads at most 1.40 um wide, centred between reserved tracks. The measurement places a minimum-width wire on each reserved track.
-     - flow run: reserved-track measurement on the routed database
+     - run 04: reserved-track measurement with a minimum wire on every track, 0 violations
    * - S6
      - medium
      - After a lost pass 0 every later pass restarted the record, so the result held only the last pass.

@@ -17,7 +17,7 @@ if [ -z "$odb" ] || [ ! -f "$odb" ]; then
     echo "SCAN SHIFT FAIL: no database to check (${odb:-none found under $results})"
     exit 1
 fi
-chains=${2:-build/scan/chains.tsv}
+chains=${2:-}
 out=build/scan/shift
 broken_chain=5
 rm -rf "$out"
@@ -31,8 +31,18 @@ timeout 1800 openroad -threads 2 -exit -no_init checks/scan_shift/netlist.tcl >"
     echo "SCAN SHIFT FAIL: netlist from $odb"
     exit 1
 }
+# A stitched database has its chains traced from the ports, so that the chain
+# file always belongs to the netlist under test.
 if [ -f "$out/chains.tsv" ]; then
     chains=$out/chains.tsv
+elif [ -z "${2:-}" ]; then
+    chains=$out/traced_chains.tsv
+    timeout 600 openroad -python -exit checks/scan_shift/trace_chains.py -- "$odb" "$chains" >"$out/trace.log" 2>&1 || {
+        tail -n 5 "$out/trace.log"
+        echo "SCAN SHIFT FAIL: chains of $odb cannot be traced"
+        exit 1
+    }
+    grep "^trace" "$out/trace.log"
 fi
 if [ ! -f "$chains" ]; then
     echo "SCAN SHIFT FAIL: no chain file $chains"

@@ -8,7 +8,14 @@ of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
 
-![Placed layout](runs/placed.png)
+![Routed layout of run 04](runs/04_routed.png)
+
+Run 04, routed: the mask macros in the corners, the accumulator macros beside their two
+channels, the logic in the central band, and the pixel and result pins at the bottom
+centre.
+
+The RTL is frozen at commit dc780f0. The outline that 50% utilisation of the first
+synthesis gives is a core of 2,721.6 x 1,360.8 um in a die of 2,797.2 x 1,398.6 um.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking) and
 `doc/interface.rst` (ports, registers, result record). `doc/design_review.rst` lists the
@@ -16,23 +23,29 @@ faults found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-The design is **not signed off**. Figures name the commit and run that produced them.
+The design is **not signed off**. The last full sign-off ran on run 04, the first
+routed layout, whose RTL predates the freeze at commit dc780f0 by one register. Its
+verdict is `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. Figures name
+their run; the records are in `runs/`.
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | WNS +0.008 ns after placement, ideal clocks | open: placement only | run 02, commit 89372f0 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met after placement | open: placement only | run 02 |
-| hold at fast corner | uncertainty 50 ps | -0.306 ns on 653 SRAM input pins, ideal clocks | open: needs the clock tree | run 02 |
-| pixel input delay | 3.8 ns | worst +2.16 ns (pix_sop to mask address) | open: placement only | run 02 |
-| result output delay | 4.8 ns | worst +3.29 ns | open: placement only | run 02 |
-| AHB input and output delay | 9 ns | worst +0.008 ns (ahb_hresetn into the core's synchroniser) | open: placement only | run 02 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | -0.472 ns on `ahb_hresetn` into the core's synchroniser, every other path met | open; the RTL of dc780f0 removes the path (+1.535 ns at run 05's clock tree) | sign-off of run 04 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met in run 04 | sign-off of run 04 |
+| hold, every corner and mode | uncertainty 50 ps | -0.126 ns at fast on 13 scan pins, -0.09 ns in shift | open | sign-off of run 04 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met in run 04 | sign-off of run 04 |
+| clock pin slew at typical | 150 ps | 232 ps on 13 pins | open | sign-off of run 04 |
+| SRAM pin slew and load | Liberty limits | 0.699 ns (0.595), 84 fF (64) | open | sign-off of run 04 |
 | throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, commit fe4c3dc |
 | result latency | at most 14 cycles | 12 | met | every bench run, commit fe4c3dc |
-| size | about 31,000 placed cells | 36,518 placed, of which 5,224 tie cells | see the plan's sizing | run 02 |
-| starting utilisation | 50% | 55% at placement on the planned outline | open: outline fixed at RTL freeze | run 02 |
-| static IR drop | 3% per rail | not measured | open | |
-| manufacturability rules | zero violations each | not measured on a routed database | open | |
-| DRC and LVS | clean | not run | open | |
+| size | about 31,000 placed cells | 35,515 cells after routing, with 1,512 tie cells | see the plan's sizing section | run 04 |
+| starting utilisation | 50% | 49.6% at synthesis, 53.8% routed | met; outline fixed at RTL freeze, 2,721.6 x 1,360.8 um core | run 03, run 04 |
+| static IR drop | 3% per rail | within the limit (sign-off `ir` passes) | met in run 04 | sign-off of run 04 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met in run 04 | sign-off of run 04 |
+| clock trunks on Metal4 and Metal5 | 0 violations | 3,409 | open | `checks/manufacturability`, run 04 |
+| one-site padding | 0 violations | 122 | open | `checks/manufacturability`, run 04 |
+| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met in run 04 | `checks/manufacturability`, run 04 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met in run 04 | `checks/topmetal2`, run 04 |
 
 ## Test command
 
