@@ -25,8 +25,11 @@ faults found in the plan and the test or run that covers each.
 
 The design is **not signed off**. The last full sign-off ran on run 04, the first
 routed layout, whose RTL predates the freeze at commit dc780f0 by one register. Its
-verdict is `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. Figures name
-their run; the records are in `runs/`.
+verdict is `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. Run 04 used the
+RTL of commit 89372f0 and the flow of commit 1f95ea6 without run 05's changes (listed
+in its record), and the sign-off configuration of commit b37d24e. The committed flow
+has not yet routed the frozen RTL: run 05 stopped in global route. The records are in
+`runs/`.
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
@@ -40,7 +43,7 @@ their run; the records are in `runs/`.
 | result latency | at most 14 cycles | 12 | met | every bench run, commit fe4c3dc |
 | size | about 31,000 placed cells | 35,515 cells after routing, with 1,512 tie cells | see the plan's sizing section | run 04 |
 | starting utilisation | 50% | 49.6% at synthesis, 53.8% routed | met; outline fixed at RTL freeze, 2,721.6 x 1,360.8 um core | run 03, run 04 |
-| static IR drop | 3% per rail | within the limit (sign-off `ir` passes) | met in run 04 | sign-off of run 04 |
+| static IR drop | 3% per rail | 0.19% (2.3 mV), fed over the 27 TopMetal1 pin stripes of each rail | met in run 04 | sign-off of run 04 |
 | DRC and LVS | clean | clean (kit decks, no waiver) | met in run 04 | sign-off of run 04 |
 | clock trunks on Metal4 and Metal5 | 0 violations | 3,409 | open | `checks/manufacturability`, run 04 |
 | one-site padding | 0 violations | 122 | open | `checks/manufacturability`, run 04 |
@@ -56,8 +59,10 @@ make ci
 `make ci` runs `signoff` on the lock, the design, the testbench, coverage and mutants, the
 flow through placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan target check
-with its damaged-floorplan counterpart, and `signoff run --early` on the placed database.
-CI calls it from `.ci/run`.
+with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
+the padding and reserved-track measurements, the four-state reset check and the scan
+shift simulation, each of our own checks also on a damaged input that it must reject.
+CI calls it from `.ci/run`; it took about 10 minutes in a clean clone of commit a558f8d.
 
 ## Tools
 
