@@ -71,6 +71,10 @@ export PRE_RESIZE_TCL         = flow/hooks/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL   = rules/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL  = flow/hooks/supply_connect.tcl
 export TNS_END_PERCENT        = 100
+# Routed wires added up to 20% to the slew and load that repair left at
+# global route, on SRAM pins with limits of 0.595 ns and 64 fF (run 04).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 
 # CLOCK TREE
 # Leaves and the root obey the library's fanout limit of 8.
@@ -89,6 +93,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export FASTROUTE_TCL         = flow/hooks/fastroute.tcl
+# The trunk rule leaves a tree net that crosses an accumulator macro upright
+# no track there, since the macro owns Metal4. The first route detours it,
+# but the incremental routes of repair stopped on it (GRT-0232, runs 05 and
+# 06), so congestion is reported and left to the detailed router.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL  = flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR   = 1

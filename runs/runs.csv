@@ -5,3 +5,4 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 04,04_first_route.rst,GDS (RTL before dc780f0),-0.360,-0.36,-0.059,-0.39,0,0,35515,53.8,2721.6x1360.8,mfg: trunks 3409 padding 122 tracks 0; shift hold -0.110
 05,05_route_stopped.rst,global route (GRT-0232),1.535,0.00,0.124,0.00,,,35507,54.1,2721.6x1360.8,at the tree; SRAM hold -0.903 at global route
 04,04_signoff.rst,sign-off of run 04 (ECO: 42 nets renamed),-0.472,-0.47,-0.126,-0.42,0,0,35515,53.8,2721.6x1360.8,SIGNOFF FAIL: DRC and LVS clean; misses in signoff/pending
+06,06_route_stopped.rst,global route (GRT-0232),,,,,200,,,,2721.6x1360.8,trunk clknet_3_0_2_core_clk_regs across A1

@@ -1,14 +1,19 @@
 # EARLY SRAM BRANCH
 # The SRAM clock pins come off the clock before the tree is built, so that the
-# tree balances registers only. Afterwards each pin gets a buffer of its own,
+# tree balances registers only. Afterwards each pin gets a line of repeaters,
 # fed from the tree net that brings it closest to its target of 1.05 ns before
 # the register mean at the slow corner. The tree builder ignores latency set on
 # pins, so the offset is built this way and measured.
+#
+# Placement parasitics price the long lines higher than routing does. On run
+# 04 the routed lead was 0.13 to 0.24 ns above the estimate, so the lines aim
+# that much lower, and the report gives both.
 namespace eval sram_clock {
     variable clock core_clk
     variable early_low 0.9
     variable early_high 1.2
     variable early_aim 1.05
+    variable routing_gain 0.17
     variable tolerance 0.08
     variable buffer_master sg13g2_buf_8
     variable repeater_step 400.0
@@ -247,13 +252,15 @@ proc sram_clock::unhang {pin} {
 proc sram_clock::attach {} {
     variable clock
     variable early_aim
+    variable routing_gain
     variable tolerance
     variable max_trials
     variable max_fanout
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set mean [mean_clock_arrival $clock slow]
-    set target [expr {$mean - $early_aim}]
+    set aim [expr {$early_aim - $routing_gain}]
+    set target [expr {$mean - $aim}]
     puts [format "SRAM clock: register mean %.3f ns at slow, SRAM target %.3f ns" $mean $target]
 
     set taps {}
@@ -300,10 +307,10 @@ proc sram_clock::attach {} {
             set early [expr {$mean - $arrival_sram}]
             puts [format "SRAM clock: %s from %s (%.0f um): %.3f ns before the mean" $name $driver $distance $early]
             set fixed [expr {$arrival_sram - $arrival - $per_um * $distance}]
-            if {$best eq "" || abs($early - $early_aim) < abs([lindex $best 0] - $early_aim)} {
+            if {$best eq "" || abs($early - $aim) < abs([lindex $best 0] - $aim)} {
                 set best [list $early $tap]
             }
-            if {abs($early - $early_aim) <= $tolerance} {
+            if {abs($early - $aim) <= $tolerance} {
                 set placed 1
                 break
             }
@@ -321,6 +328,7 @@ proc sram_clock::report {} {
     variable clock
     variable early_low
     variable early_high
+    variable routing_gain
     set mean [mean_clock_arrival $clock slow]
     set outside 0
     foreach pin [macro_pins] {
@@ -329,14 +337,15 @@ proc sram_clock::report {} {
             error "sram clock: $name is not connected"
         }
         set early [expr {$mean - [latency $name]}]
+        set routed [expr {$early + $routing_gain}]
         set slew [get_property [get_pins $name] slew_max]
         set verdict "within"
-        if {$early < $early_low || $early > $early_high} {
+        if {$routed < $early_low || $routed > $early_high} {
             set verdict "OUTSIDE"
             incr outside
         }
-        puts [format "SRAM clock: %-40s %.3f ns before the register mean, %s %.1f to %.1f, slew %.3f ns" \
-            $name $early $verdict $early_low $early_high $slew]
+        puts [format "SRAM clock: %-40s %.3f ns before the register mean, %.3f once routed, %s %.1f to %.1f, slew %.3f ns" \
+            $name $early $routed $verdict $early_low $early_high $slew]
     }
     return $outside
 }
