@@ -28,7 +28,8 @@ routed layout, whose RTL predates the freeze at commit dc780f0 by one register. 
 verdict is `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. Run 04 used the
 RTL of commit 89372f0 and the flow of commit 1f95ea6 without run 05's changes (listed
 in its record), and the sign-off configuration of commit b37d24e. The committed flow
-has not yet routed the frozen RTL: run 05 stopped in global route. The records are in
+has not yet routed the frozen RTL: runs 05 and 06 stopped in global route, on a clock
+trunk that finds no Metal4 track over an accumulator macro. The records are in
 `runs/`.
 
 | target | required | measured | state | source |
@@ -62,7 +63,7 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan targ
 with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
 the padding and reserved-track measurements, the four-state reset check and the scan
 shift simulation, each of our own checks also on a damaged input that it must reject.
-CI calls it from `.ci/run`; it took about 10 minutes in a clean clone of commit a558f8d.
+CI calls it from `.ci/run`; it took about 13 minutes in a clean clone of commit b479b3f.
 
 ## Tools
 
