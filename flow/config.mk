@@ -94,14 +94,18 @@ export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export FASTROUTE_TCL         = flow/hooks/fastroute.tcl
 # The trunk rule leaves a tree net that crosses an accumulator macro upright
-# no track there, since the macro owns Metal4. The first route detours it,
-# but the incremental routes of repair stopped on it (GRT-0232, runs 05 and
-# 06), so congestion is reported and left to the detailed router.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# no track there, since the macro owns Metal4. The first route detours it, but
+# the incremental routes of repair at this stage stopped on such nets and on
+# the channel mouths (GRT-0232, runs 05 to 07). Repair therefore ends with
+# the tree, with margins on hold, slew and load for what routing adds.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL  = flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/post_global_route.tcl
+# Antenna repair at global route stopped the stage in an incremental route
+# (GRT-0183, run 04), so antennas are left to the repair after detailed
+# routing. That repair places its diodes beside flops whatever padding the
+# session holds (run 07).
 export SKIP_ANTENNA_REPAIR   = 1
-# Antenna repair after detailed routing legalises its diodes too.
 export PRE_DETAIL_ROUTE_TCL  = rules/placement_padding.tcl
 
 # FINISH

@@ -63,15 +63,15 @@ proc clock_trunks::pin_windows {net margin} {
 # The global router leaves each pin of a trunk a stack of guides below
 # Metal4 as large as its GCell, in which the detailed router wanders on
 # Metal2 and Metal3. Those guides are cut down to the pin grown by the
-# margin, so that the trunk reaches its pins by via stacks. Only trunks are
-# still of type CLOCK here.
+# margin, so that the trunk reaches its pins by via stacks. Leaves come out of
+# global routing with the type CLOCK again, so trunks are told by their loads.
 proc clock_trunks::clip_guides {margin_um} {
     set block [ord::get_db_block]
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
     set lowest [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
     set clipped 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} {
+        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]} {
             continue
         }
         set windows [pin_windows $net $margin]

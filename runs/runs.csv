@@ -6,3 +6,5 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 05,05_route_stopped.rst,global route (GRT-0232),1.535,0.00,0.124,0.00,,,35507,54.1,2721.6x1360.8,at the tree; SRAM hold -0.903 at global route
 04,04_signoff.rst,sign-off of run 04 (ECO: 42 nets renamed),-0.472,-0.47,-0.126,-0.42,0,0,35515,53.8,2721.6x1360.8,SIGNOFF FAIL: DRC and LVS clean; misses in signoff/pending
 06,06_route_stopped.rst,global route (GRT-0232),,,,,200,,,,2721.6x1360.8,trunk clknet_3_0_2_core_clk_regs across A1
+07,07_routed.rst,GDS,1.845,0.00,-0.069,-2.19,0,0,36210,54.2,2721.6x1360.8,mfg: trunks 1651 padding 106 tracks 0; SRAM hold slow -0.197; 72 supply pins open
+08,08_routed.rst,GDS,1.908,0.00,-0.062,-0.89,0,0,36197,54.2,2721.6x1360.8,mfg: trunks 1761 padding 130 tracks 0; SRAM lead 0.925-1.129; SRAM hold slow -0.175

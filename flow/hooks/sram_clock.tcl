@@ -6,14 +6,14 @@
 # pins, so the offset is built this way and measured.
 #
 # Placement parasitics price the long lines higher than routing does. On run
-# 04 the routed lead was 0.13 to 0.24 ns above the estimate, so the lines aim
+# 07 the routed lead was 0.03 to 0.10 ns above the estimate, so the lines aim
 # that much lower, and the report gives both.
 namespace eval sram_clock {
     variable clock core_clk
     variable early_low 0.9
     variable early_high 1.2
     variable early_aim 1.05
-    variable routing_gain 0.17
+    variable routing_gain 0.07
     variable tolerance 0.08
     variable buffer_master sg13g2_buf_8
     variable repeater_step 400.0
@@ -210,6 +210,19 @@ proc sram_clock::hang {pin tap} {
         incr index
     }
     $pin connect $net
+
+    # global_connect skips dont_touch cells, so the supply pins are joined here.
+    foreach inst [$block getInsts] {
+        if {![string match sram_clock_${label}_* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER {$iterm connect [$block findNet VDD]}
+                GROUND {$iterm connect [$block findNet VSS]}
+            }
+        }
+    }
     set_line_fixed $pin 1
     estimate_parasitics -placement
 }
