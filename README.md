@@ -28,7 +28,7 @@ routed layout, whose RTL predates the freeze at commit dc780f0 by one register. 
 verdict is `SIGNOFF FAIL`, and every miss stands in `signoff/pending`. Run 04 used the
 RTL of commit 89372f0 and the flow of commit 1f95ea6 without run 05's changes (listed
 in its record), and the sign-off configuration of commit b37d24e. The committed flow
-routed the frozen RTL in run 08 (commit after 7790fb1) with setup met (+1.908 ns at
+routed the frozen RTL in run 08 (commit 94537b1) with setup met (+1.908 ns at
 slow, flow extraction), hold -0.062 ns at fast on 74 endpoints and the SRAM clock lead
 inside its window; sign-off has not yet been run on run 08. The records are in
 `runs/`.
