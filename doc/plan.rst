@@ -231,6 +231,7 @@ origin sits at (33.6, 18.9) um, on the row grid and on both reserved-track grids
 
 - The pixel and result ports sit at the bottom centre in the order of the pin-order file. AHB pins sit on the left edge and test pins on the right.
 - Every macro keeps its pin edge horizontal and faces the central band.
+- ``A0`` and ``A1`` (and ``A2`` and ``A3``) face each other across a channel of 150 um (165 um on the grid). About 250 nets leave each channel through its mouth, which a 100 um channel could not carry (run 03 overflowed by 980).
 - The AHB slave, crossing and registers sit at the top left, near the AHB pins.
 
 Test
