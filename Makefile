@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place cts route gds signoff cells check-floorplan check-place ci-place early \
+.PHONY: synth floorplan place cts route gds eco1 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views
 
 # FLOW STAGES
@@ -35,22 +35,31 @@ route:
 gds:
 	$(FLOW) finish
 
+# ECO on the routed database in two rounds, each timed with sign-off's
+# extraction of its input. The second round's variant ends the flow.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco
+eco1: gds
+	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(RESULTS) eco1
+
+eco: eco1
+	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco1 eco
+
 # The sign-off command first, then the measurements that it leaves to us. Every
 # step runs, and the target fails if any of them failed.
-signoff: gds
+signoff: eco
 	status=0; \
 	signoff run signoff/garwolin_vdi.toml -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
-FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 
 own-checks:
 	status=0; \
-	checks/run_own_checks.sh || status=1; \
+	VDI_RESULTS=$(ECO_RESULTS) checks/run_own_checks.sh || status=1; \
 	checks/scan_shift/run.sh $(FINAL_ODB) || status=1; \
-	checks/reset_xprop/run.sh $(RESULTS)/6_final.v build/checks/reset_xprop_final || status=1; \
+	checks/reset_xprop/run.sh $(ECO_RESULTS)/6_final.v build/checks/reset_xprop_final || status=1; \
 	checks/reset_xprop/selftest.sh || status=1; \
 	openroad -python -exit checks/floorplan_check.py -- $(FINAL_ODB) || status=1; \
 	exit $$status
@@ -110,7 +119,7 @@ picture:
 	  $(OPENROAD) scripts/layout_picture.tcl
 
 picture-routed:
-	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(RESULTS)/6_final.odb VDI_PICTURE_PNG=runs/routed.png \
+	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(ECO_RESULTS)/6_final.odb VDI_PICTURE_PNG=runs/routed.png \
 	  VDI_PICTURE_ROUTED=1 $(OPENROAD) scripts/layout_picture.tcl
 
 # Core outline from the first synthesis

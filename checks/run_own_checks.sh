@@ -2,7 +2,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-results=build/flow/results/ihp-sg13g2/garwolin_vdi/base
+results=${VDI_RESULTS:-build/flow/results/ihp-sg13g2/garwolin_vdi/base}
 out=build/checks/own
 rm -rf "$out"
 mkdir -p "$out"

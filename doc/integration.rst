@@ -10,7 +10,8 @@ of the block changes at integration, and none of the frame receiver's.
 Views
 -----
 
-``make views`` reads the final database of the flow (``6_final.odb``) and
+``make views`` reads the final database (``6_final.odb`` of the ECO variant,
+which ends the flow) and
 writes every view into ``build/views/``. The same run checks the views and
 ends with ``VIEWS PASS`` or ``VIEWS FAIL``. Its figures are kept in
 ``build/views/summary.txt``.

@@ -188,7 +188,8 @@ while the other domain samples them. The interface note derives the minimum leng
 Clock and power
 ---------------
 
-- ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only, with a non-default rule of double width and spacing. Leaf nets use any signal layer.
+- ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The first route gives it twice the width and spacing, because without that rule the detailed router stopped (run 09). The wide rule moved the Metal4 drops up to 2 um off the buffer pins, so that the landing ran on Metal3 (run 08), and the ECO routes every trunk again at the default rule. Leaf nets use any signal layer.
+- A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
 - The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
 - Every clock net keeps the library's fanout limit of 8.
 - The grid has Metal1 follow-pins on the 3.78 um rows, Metal4 and Metal5 straps, and TopMetal1 stripes as the block's supply pins. Metal5 straps also cross the SRAMs' Metal4 supply pins. Nothing is drawn on TopMetal2.

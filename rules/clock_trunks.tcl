@@ -1,9 +1,9 @@
 # CLOCK TRUNKS
 # A trunk net runs from the clock root through the buffer levels and ends on
 # buffers or clock gates only. A leaf net reaches a flop, a latch or a macro
-# clock pin. Trunks route on Metal4 and Metal5 at twice the width and
-# spacing, leaves on any layer. The global router applies the clock layer
-# range to nets of type CLOCK, so leaves are given type SIGNAL.
+# clock pin. Trunks route on Metal4 and Metal5, leaves on any layer. The
+# global router applies the clock layer range to nets of type CLOCK, so leaves
+# are given type SIGNAL.
 namespace eval clock_trunks {}
 
 proc clock_trunks::is_trunk {net} {
@@ -65,13 +65,14 @@ proc clock_trunks::pin_windows {net margin} {
 # Metal2 and Metal3. Those guides are cut down to the pin grown by the
 # margin, so that the trunk reaches its pins by via stacks. Leaves come out of
 # global routing with the type CLOCK again, so trunks are told by their loads.
-proc clock_trunks::clip_guides {margin_um} {
+# Nets named in skip keep their guides.
+proc clock_trunks::clip_guides {margin_um {skip {}}} {
     set block [ord::get_db_block]
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
     set lowest [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
     set clipped 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]} {
+        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net] || [lsearch -exact $skip [$net getName]] >= 0} {
             continue
         }
         set windows [pin_windows $net $margin]
@@ -106,10 +107,16 @@ proc clock_trunks::apply {} {
     if {![llength $trunks]} {
         error "no clock trunk found; the clock tree is not built"
     }
-    create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+    # The first route takes trunks at twice the width and spacing: without the
+    # rule the detailed router stopped on a Metal4 guide (DRT-0229, run 09).
+    # The ECO routes them again at the default rule.
+    if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
+        create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
+    }
     foreach net $trunks {
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
     puts "Clock trunks on Metal4 and Metal5: [llength $trunks] nets"
+    return $trunks
 }

@@ -2,11 +2,13 @@ include = "signoff/garwolin_vdi.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results, and the ECO's variant that ends the run
 [vars]
-results = "build/flow/results/ihp-sg13g2/garwolin_vdi/base"
+flow = "build/flow/results/ihp-sg13g2/garwolin_vdi/base"
+results = "build/flow/results/ihp-sg13g2/garwolin_vdi/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$flow/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 

@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-results=build/flow/results/ihp-sg13g2/garwolin_vdi/base
+results=${VDI_RESULTS:-build/flow/results/ihp-sg13g2/garwolin_vdi/base}
 odb=${1:-}
 if [ -z "$odb" ]; then
     for stage in 6_final 5_route 4_cts 3_place 3_5_place_dp 3_4_place_resized 3_3_place_gp; do

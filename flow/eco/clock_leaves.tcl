@@ -1,0 +1,137 @@
+# CLOCK LEAVES ACROSS A MACRO
+# A leaf net whose registers lie across a macro from its buffer runs round
+# the macro on the signal layers. If every register of the leaf is across,
+# the buffer moves to them. If only some are, a second buffer of the same
+# kind is placed among those and drives them.
+namespace eval clock_leaves {
+    variable moved_names {}
+    variable added_names {}
+}
+
+proc clock_leaves::centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_leaves::macro_boxes {} {
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# A macro lies between the two points when its rows separate them and its
+# width covers one of them, so that the wire must go round it.
+proc clock_leaves::across {from to boxes} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$bottom > min($y1, $y2) && $top < max($y1, $y2)
+            && (($x1 > $left && $x1 < $right) || ($x2 > $left && $x2 < $right))} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Clock pins of flops and latches. Clock gates are not leaves.
+proc clock_leaves::is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ![regexp {^sg13g2_(s?df|dll)} [$master getName]]} {
+        return 0
+    }
+    return [expr {[lsearch -exact {CLK GATE GATE_N} [[$iterm getMTerm] getName]] >= 0}]
+}
+
+# Leaf buffers of the tree: buffers whose loads are all register clock pins.
+proc clock_leaves::leaves {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        set leaf 1
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {![is_register_clock $iterm]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {$leaf && [llength $sinks]} {
+            lappend found [list $inst $sinks]
+        }
+    }
+    return $found
+}
+
+proc clock_leaves::mean_point {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Moves or adds buffers; returns the number of leaves changed.
+proc clock_leaves::repair {} {
+    variable moved_names
+    variable added_names
+    set block [ord::get_db_block]
+    set boxes [macro_boxes]
+    set changed 0
+    foreach leaf [leaves] {
+        lassign $leaf buffer sinks
+        set driver [centre $buffer]
+        set far {}
+        foreach iterm $sinks {
+            if {[across $driver [centre [$iterm getInst]] $boxes]} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        lassign [mean_point $far] x y
+        set width [[$buffer getMaster] getWidth]
+        if {[llength $far] == [llength $sinks]} {
+            $buffer setLocation [expr {$x - $width / 2}] $y
+            lappend moved_names [$buffer getName]
+            puts "clock leaves: [$buffer getName] moved to its [llength $sinks] registers"
+        } else {
+            set index [llength $added_names]
+            set name "clkbuf_eco_$index"
+            set added [odb::dbInst_create $block [$buffer getMaster] $name]
+            $added setLocation [expr {$x - $width / 2}] $y
+            $added setPlacementStatus PLACED
+            set net [odb::dbNet_create $block "${name}_net"]
+            $net setSigType CLOCK
+            [$added findITerm A] connect [[$buffer findITerm X] getNet]
+            [$added findITerm X] connect $net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend added_names $name
+            puts "clock leaves: $name takes [llength $far] of the [llength $sinks] registers of [$buffer getName]"
+        }
+        incr changed
+    }
+    return $changed
+}

@@ -1,0 +1,24 @@
+#!/usr/bin/env bash
+# Usage: flow/eco/round.sh INPUT_RESULTS VARIANT
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+input=$1
+variant=$2
+work=${WORK_HOME:-build/flow}
+results=$work/results/ihp-sg13g2/garwolin_vdi/$variant
+flow=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work" FLOW_VARIANT="$variant")
+
+mkdir -p "$results"
+rm -f "$results/6_eco_route.odb" "$results/6_1_fill.odb" "$results/6_final.odb"
+
+# Sign-off's extraction of the input, one SPEF a corner
+signoff run signoff/garwolin_vdi.toml -D results="$input" --only parasitics -j 3 --out "$work/signoff_parasitics_$variant"
+
+ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics \
+    "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+ECO_IN_SDC=$input/6_final.sdc \
+    "${flow[@]}" run RUN_SCRIPT=flow/eco/antennas.tcl RUN_LOG_NAME_STEM=6_eco_antennas
+test -f "$results/6_1_fill.odb"
+"${flow[@]}" do-6_report do-gds
+test -f "$results/6_final.odb"
