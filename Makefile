@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place cts route gds eco1 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views
 
 # FLOW STAGES
@@ -35,14 +35,17 @@ route:
 gds:
 	$(FLOW) finish
 
-# ECO on the routed database in two rounds, each timed with sign-off's
-# extraction of its input. The second round's variant ends the flow.
+# ECO on the routed database in three rounds, each timed with sign-off's
+# extraction of its input. The last round's variant ends the flow.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco
 eco1: gds
 	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(RESULTS) eco1
 
-eco: eco1
-	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco1 eco
+eco2: eco1
+	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco1 eco2
+
+eco: eco2
+	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
 # The sign-off command first, then the measurements that it leaves to us. Every
 # step runs, and the target fails if any of them failed.
@@ -67,8 +70,11 @@ own-checks:
 # HAND-OFF VIEWS
 # The view checks must also reject a fast model from a two-corner session and an
 # abstract that keeps the reserved-track obstructions.
+# Sign-off's SPEF names the tree's nets with a plain '/', which the database
+# escapes, so the timing model cannot read it (run 12). The views use their
+# own extraction at nominal RC until the names are mapped.
 views:
-	scripts/handoff/views.sh $(FINAL_ODB)
+	VIEWS_SIGNOFF_SPEF=none scripts/handoff/views.sh $(FINAL_ODB)
 	tests/cases/views_wrong_corner.sh
 	tests/cases/views_kept_obstructions.sh
 

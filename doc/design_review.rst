@@ -61,12 +61,12 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - high
      - With every fifth track reserved, some rails had their via stack on a reserved track and could not reach TopMetal1.
      - Grid and reserved tracks from one track-grid definition, rails joined through Metal4 straps placed between reserved tracks.
-     - run 04 (first routed database): reserved tracks 0 by our measurement, and sign-off's grid, LVS and IR checks pass
+     - runs 04 and 12 (routed databases, run 12 after the ECO): reserved tracks 0 by our measurement, and sign-off's grid, LVS and IR checks pass
    * - R10
      - medium
      - An early SRAM clock of 0.6 ns left -0.28 ns of hold at the SRAM inputs at the slow corner.
      - Early window of 0.9 to 1.2 ns, hold cells at the SRAM inputs budgeted.
-     - runs 04 and 05: SRAM pin hold at slow and fast after the tree and after routing, with the number of hold cells
+     - runs 04 and 05: SRAM pin hold at slow and fast after the tree and after routing, with the number of hold cells; run 12: hold met at every corner in sign-off, SRAM clock lead 0.915 to 1.157 ns at slow
    * - R11
      - medium
      - Itemised, the cell estimate reached about 20,000 placed cells, not 31,000.

@@ -62,6 +62,13 @@ signoff`` has run on the same database, and otherwise an extraction with the
 platform's rules at nominal RC for all three corners. The summary names the
 source of each. The timing models are written with the same parasitics.
 
+Note that ``make views`` currently takes the nominal extraction for every
+corner. Sign-off's SPEF names the clock tree's nets with a plain ``/`` (for
+example ``clknet_3_2_1_u_accumulator/prefetch_clk``), which the database
+stores escaped, so the timing model of run 12 found those nets unannotated and
+stopped. The corner models therefore differ by their cell libraries only,
+until the names are mapped.
+
 The checks of a views run are:
 
 - the LEF has every port of the database with its direction, layer and shapes, the die size, no shape on TopMetal2, and every reserved track open;

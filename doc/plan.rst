@@ -235,6 +235,24 @@ origin sits at (33.6, 18.9) um, on the row grid and on both reserved-track grids
 - ``A0`` and ``A1`` (and ``A2`` and ``A3``) face each other across a channel of 150 um (165 um on the grid). About 250 nets leave each channel through its mouth, which a 100 um channel could not carry (run 03 overflowed by 980).
 - The AHB slave, crossing and registers sit at the top left, near the AHB pins.
 
+ECO on the routed database
+--------------------------
+
+Global placement puts part of each accumulator datapath in the strips behind the
+accumulator macros, and the clock tree builder puts some leaf buffers there too. The nets
+between those cells and the macro pins go round the 785 um wide macro, which the flow's
+repair cannot see, since it judges a net by its Steiner tree. Placement regions in front
+of the pins did not converge (run 10), so a scripted ECO on the routed database
+(``make eco``, two rounds) mends what routing shows:
+
+- It times the database with sign-off's own extraction, one SPEF a corner, since the kit's via resistances move hold by up to 0.3 ns against the flow's extraction.
+- A leaf buffer across a macro from its flops moves to them, or a second buffer is placed among the flops across.
+- Each accumulator pin whose net runs round the macro gets a buffer in front of the pin.
+- Each net that breaks a slew, load or fanout limit gets a buffer per zone (the central band, or one strip between two macros) away from its driver, and a strong buffer at the driver.
+- Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised.
+- The changed nets and every clock trunk are routed again, the trunks at the default rule.
+- Antenna repair runs in a session of its own, with one-site fillers holding every padding site, which are taken out afterwards.
+
 Test
 ----
 

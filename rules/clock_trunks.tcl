@@ -65,14 +65,15 @@ proc clock_trunks::pin_windows {net margin} {
 # Metal2 and Metal3. Those guides are cut down to the pin grown by the
 # margin, so that the trunk reaches its pins by via stacks. Leaves come out of
 # global routing with the type CLOCK again, so trunks are told by their loads.
-# Nets named in skip keep their guides.
-proc clock_trunks::clip_guides {margin_um {skip {}}} {
+# With a list of nets, only those are cut.
+proc clock_trunks::clip_guides {margin_um {only {}}} {
     set block [ord::get_db_block]
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
     set lowest [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
     set clipped 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net] || [lsearch -exact $skip [$net getName]] >= 0} {
+        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]
+            || ([llength $only] && [lsearch -exact $only [$net getName]] < 0)} {
             continue
         }
         set windows [pin_windows $net $margin]

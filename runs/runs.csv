@@ -8,3 +8,7 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 06,06_route_stopped.rst,global route (GRT-0232),,,,,200,,,,2721.6x1360.8,trunk clknet_3_0_2_core_clk_regs across A1
 07,07_routed.rst,GDS,1.845,0.00,-0.069,-2.19,0,0,36210,54.2,2721.6x1360.8,mfg: trunks 1651 padding 106 tracks 0; SRAM hold slow -0.197; 72 supply pins open
 08,08_routed.rst,GDS,1.908,0.00,-0.062,-0.89,0,0,36197,54.2,2721.6x1360.8,mfg: trunks 1761 padding 130 tracks 0; SRAM lead 0.925-1.129; SRAM hold slow -0.175
+08,08_signoff.rst,sign-off of run 08,0.892,,-0.121,-0.70,0,0,36197,54.2,2721.6x1360.8,SIGNOFF FAIL: hold 11 endpoints; slew 101 pins; load 81 pins; clock pin slew 35 pins; DRC and LVS clean
+09,09_trunks_without_rule.rst,detailed route (DRT-0229),,,,,0,,,,2721.6x1360.8,trunks at the default rule from global route; probe on run 08: trunks 774
+10,10_pin_regions.rst,global placement (GPL-0305),,,,,,,,,2721.6x1360.8,accumulator pin regions did not converge
+11,11_eco_two_rounds.rst,ECO of run 08 (two rounds) and sign-off,0.717,,-0.004,-0.004,0,33585,,54.4,2721.6x1360.8,SIGNOFF FAIL: hold 1 endpoint; slew 18 pins; load 4 pins; patches dropped (min area); NW.b 356; LVS clean; mfg: trunks 851 padding 0 tracks 0

@@ -34,9 +34,17 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 padding_keepers::release
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# The filler must also take the padding sites, or a gap of one or two sites
+# between two flops breaks the NWell spacing (NW.b, 356 of them in run 11).
+set_placement_padding -masters $padded_masters -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# RESULT
+# Written ahead of the extraction, which drops the routed wires' patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_IN_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
 
 # TIMING ESTIMATE
 # With the flow's extraction. Sign-off extracts again from the written
@@ -61,6 +69,3 @@ foreach corner {slow fast} {
     }
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_IN_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,8 +1,8 @@
 # CLOCK LEAVES ACROSS A MACRO
 # A leaf net whose registers lie across a macro from its buffer runs round
-# the macro on the signal layers. If every register of the leaf is across,
-# the buffer moves to them. If only some are, a second buffer of the same
-# kind is placed among those and drives them.
+# the macro on the signal layers. If every load of the buffer is a register
+# across, the buffer moves to them. Otherwise a second buffer of the same
+# kind is placed among the registers across and drives them.
 namespace eval clock_leaves {
     variable moved_names {}
     variable added_names {}
@@ -48,7 +48,8 @@ proc clock_leaves::is_register_clock {iterm} {
     return [expr {[lsearch -exact {CLK GATE GATE_N} [[$iterm getMTerm] getName]] >= 0}]
 }
 
-# Leaf buffers of the tree: buffers whose loads are all register clock pins.
+# Buffers of the tree that drive register clock pins, as
+# {buffer {register clock pins} {number of loads}}.
 proc clock_leaves::leaves {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -60,19 +61,18 @@ proc clock_leaves::leaves {} {
             continue
         }
         set sinks {}
-        set leaf 1
+        set loads 0
         foreach iterm [[$output getNet] getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
-            if {![is_register_clock $iterm]} {
-                set leaf 0
-                break
+            incr loads
+            if {[is_register_clock $iterm]} {
+                lappend sinks $iterm
             }
-            lappend sinks $iterm
         }
-        if {$leaf && [llength $sinks]} {
-            lappend found [list $inst $sinks]
+        if {[llength $sinks]} {
+            lappend found [list $inst $sinks $loads]
         }
     }
     return $found
@@ -97,7 +97,7 @@ proc clock_leaves::repair {} {
     set boxes [macro_boxes]
     set changed 0
     foreach leaf [leaves] {
-        lassign $leaf buffer sinks
+        lassign $leaf buffer sinks loads
         set driver [centre $buffer]
         set far {}
         foreach iterm $sinks {
@@ -110,13 +110,13 @@ proc clock_leaves::repair {} {
         }
         lassign [mean_point $far] x y
         set width [[$buffer getMaster] getWidth]
-        if {[llength $far] == [llength $sinks]} {
+        if {[llength $far] == $loads} {
             $buffer setLocation [expr {$x - $width / 2}] $y
             lappend moved_names [$buffer getName]
             puts "clock leaves: [$buffer getName] moved to its [llength $sinks] registers"
         } else {
             set index [llength $added_names]
-            set name "clkbuf_eco_$index"
+            set name "clkbuf_$::env(FLOW_VARIANT)_$index"
             set added [odb::dbInst_create $block [$buffer getMaster] $name]
             $added setLocation [expr {$x - $width / 2}] $y
             $added setPlacementStatus PLACED

@@ -1,8 +1,10 @@
-# BUFFERS AT ACCUMULATOR PINS
-# Global placement put part of each accumulator's datapath behind its macro,
-# so that a pin net runs round the macro (1.2 to 1.4 mm in run 08). A buffer
-# in front of the pin keeps the long wire off the macro pin: an input pin gets
-# a sharp edge, and an output pin drives only the short wire to the buffer.
+# BUFFERS AT MACRO PINS
+# Global placement put part of each accumulator datapath behind its macro, so
+# that a pin net runs round the macro (1.2 to 1.4 mm in run 08), and a mask
+# address register of run 11 sat two macros away from its pin (2.3 mm). A
+# buffer in front of a pin whose net reaches another zone (see
+# zone_buffers.tcl) keeps the long wire off the macro pin: an input pin gets a
+# sharp edge, and an output pin drives only the short wire to the buffer.
 namespace eval macro_pin_buffers {
     variable input_master sg13g2_buf_2
     variable output_master sg13g2_buf_8
@@ -15,17 +17,11 @@ proc macro_pin_buffers::pin_on_top {inst iterm} {
     return [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
 }
 
-# True when another pin of the net lies behind the macro, as seen from its
-# pin edge.
-proc macro_pin_buffers::across {inst iterm} {
-    set box [$inst getBBox]
-    set top [pin_on_top $inst $iterm]
+# True when another pin of the net lies in another zone than the macro pin.
+proc macro_pin_buffers::remote {iterm columns margin} {
+    set home [zone_buffers::zone $iterm $columns $margin]
     foreach other [[$iterm getNet] getITerms] {
-        if {[$other getInst] eq $inst} {
-            continue
-        }
-        set y [[[$other getInst] getBBox] yMin]
-        if {($top && $y < [$box yMin]) || (!$top && $y > [$box yMax])} {
+        if {$other ne $iterm && [zone_buffers::zone $other $columns $margin] ne $home} {
             return 1
         }
     }
@@ -49,9 +45,11 @@ proc macro_pin_buffers::repair {} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set gap [expr {round($clearance * [$block getDbUnitsPerMicron])}]
+    set margin [expr {round($zone_buffers::column_margin * [$block getDbUnitsPerMicron])}]
+    set columns [zone_buffers::columns]
     set added {}
     foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock] || ![string match *256x64* [[$inst getMaster] getName]]} {
+        if {![[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
@@ -60,7 +58,7 @@ proc macro_pin_buffers::repair {} {
             if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            if {![across $inst $iterm] || [tied $net]} {
+            if {![remote $iterm $columns $margin] || [tied $net]} {
                 continue
             }
             set pin [$iterm getBBox]
@@ -68,7 +66,7 @@ proc macro_pin_buffers::repair {} {
             set y [expr {[pin_on_top $inst $iterm] ? [$box yMax] + $gap : [$box yMin] - $gap}]
             set output [$iterm isOutputSignal]
             set master [$db findMaster [expr {$output ? $output_master : $input_master}]]
-            set name "macro_pin_buffer_[llength $added]"
+            set name "macro_pin_buffer_$::env(FLOW_VARIANT)_[llength $added]"
             set buffer [odb::dbInst_create $block $master $name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED

@@ -71,11 +71,15 @@ foreach net [$block getNets] {
 # ROUTING SETUP
 source flow/hooks/fastroute.tcl
 source flow/hooks/route_layers.tcl
+# Trunks that still carry the first route's wide rule are routed again.
 source rules/clock_trunks.tcl
 set trunk_names [dict create]
-foreach net [clock_trunks::apply] {
-    dict set trunk_names [$net getName] 1
+foreach net [clock_trunks::classify] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        dict set trunk_names [$net getName] 1
+    }
 }
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # ANTENNA CELLS BESIDE PADDED CELLS
 # Antenna repair places its cells wherever a site is free, also in the
@@ -102,16 +106,20 @@ source flow/eco/clock_leaves.tcl
 set moved [clock_leaves::repair]
 puts "eco: $moved clock leaves changed"
 
-# ACCUMULATOR PIN BUFFERS
+# MACRO PIN BUFFERS
+source flow/eco/zone_buffers.tcl
 source flow/eco/macro_pin_buffers.tcl
 macro_pin_buffers::repair
 
+# NETS ROUND THE MACROS
+set violators $::env(RESULTS_DIR)/eco_violators.rpt
+sta::redirect_file_begin $violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+sta::redirect_file_end
+zone_buffers::repair $violators
+
 # SLEW, LOAD AND HOLD
-# Repair judges a net by its Steiner tree, which crosses the macros, while the
-# routed net goes round them: the AHB write data of run 08 read 0.9 pF on a
-# 7 mm route between strips 1.4 mm apart. A wire length limit places
-# repeaters along such nets.
-repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 # LEGALISATION
@@ -140,12 +148,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # NETS TO REROUTE
-# Nets whose pins changed, and every trunk, which is routed again at the
-# default width and spacing. The first route's wide rule moved the Metal4
+# Nets whose pins changed, and every trunk that still has the wide rule,
+# which is routed again at the default width and spacing. The first route's wide rule moved the Metal4
 # drops up to 2 um off the buffer pins, so that the landing ran on Metal3
 # (1,761 shapes on the database of run 08, 774 after this reroute).
 set rerouted 0
-set kept_guides {}
+set clipped_trunks {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -160,10 +168,11 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$changed} {
-        lappend kept_guides $name
-    } elseif {![dict exists $trunk_names $name]} {
+    if {!$changed && ![dict exists $trunk_names $name]} {
         continue
+    }
+    if {!$changed} {
+        lappend clipped_trunks $name
     }
     # The incremental router also stops on a tree net with the wide rule (GRT-0183).
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -177,11 +186,44 @@ foreach net [$block getNets] {
 puts "eco: wires of $rerouted nets removed"
 
 # ROUTING
-# A trunk whose pins changed lost them in the detailed router once its guides
-# were clipped (DRT-0218), so such nets keep the guides of the incremental
-# route.
+# Only the trunks routed again for their rule get their guides cut. A trunk
+# whose pins changed lost them in the detailed router once its guides were
+# cut (DRT-0218), and cutting the guides of routed nets stopped the router in
+# the second round (DRT-0229).
 global_route -end_incremental
-clock_trunks::clip_guides 0.4 $kept_guides
+if {[llength $clipped_trunks]} {
+    clock_trunks::clip_guides 0.4 $clipped_trunks
+}
+
+# UNREADABLE WIRES
+# In the second round the detailed router could not read back some wires at
+# macro pins that the first round had written, and stopped (DRT-1010,
+# non-orthogonal wire). A probe of one iteration names those nets, and they
+# are routed again.
+set unreadable {}
+if {$::env(ECO_PROBE_WIRES)} {
+    set probe $::env(RESULTS_DIR)/eco_wire_probe.log
+    catch {tee -file $probe -quiet {detailed_route -droute_end_iter 1 -verbose 0}}
+    set file [open $probe]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
+            lappend unreadable $name
+        }
+    }
+    close $file
+    set unreadable [lsort -unique $unreadable]
+}
+puts "eco: [llength $unreadable] nets with wires the router cannot read"
+if {[llength $unreadable]} {
+    global_route -start_incremental
+    foreach name $unreadable {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb

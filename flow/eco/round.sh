@@ -15,10 +15,14 @@ rm -f "$results/6_eco_route.odb" "$results/6_1_fill.odb" "$results/6_final.odb"
 # Sign-off's extraction of the input, one SPEF a corner
 signoff run signoff/garwolin_vdi.toml -D results="$input" --only parasitics -j 3 --out "$work/signoff_parasitics_$variant"
 
-ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics \
+# A later round reads wires that an ECO route wrote
+probe=1
+[ "$(basename "$input")" = base ] && probe=0
+ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 ECO_IN_SDC=$input/6_final.sdc \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/antennas.tcl RUN_LOG_NAME_STEM=6_eco_antennas
 test -f "$results/6_1_fill.odb"
 "${flow[@]}" do-6_report do-gds
 test -f "$results/6_final.odb"
+cp "$results/6_1_fill.sdc" "$results/6_final.sdc"

@@ -226,10 +226,18 @@ if {$parasitics eq "extract"} {
 if {![file exists $spef]} {
     error "no SPEF written: the database has no routed wires"
 }
+# The name map ahead of the first net passes 1 MB at this size, so the file
+# is read line by line up to the first net.
 set file [open $spef]
-set head [read $file 1000000]
+set nets 0
+while {[gets $file line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+        set nets 1
+        break
+    }
+}
 close $file
-if {![string match "*\n\*D_NET*" $head]} {
+if {!$nets} {
     error "$spef holds no net: the database has no routed wires"
 }
 puts "parasitics ($parasitics) written to $spef"

@@ -54,12 +54,15 @@ if leaf is None or longest is None:
 # The pin leaves the early branch and joins the registers.
 macro = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()), key=lambda inst: inst.getName())[0]
 sram_clock = macro.findITerm("A_CLK")
+# The early branch is dont_touch, which forbids the disconnect.
+sram_clock.getNet().setDoNotTouch(False)
 sram_clock.disconnect()
 sram_clock.connect(leaf)
 print(f"planted sram: {macro.getName()}/A_CLK moved to {leaf.getName()}")
 
 # WEAK TRUNK BUFFER
 # The tree buffer that drives the longest net becomes the weakest buffer.
+longest[1].setDoNotTouch(False)
 longest[1].swapMaster(design.getDb().findMaster("sg13g2_buf_1"))
 print(f"planted slew: {longest[1].getName()} is now sg13g2_buf_1 and drives {longest[0] / block.getDbUnitsPerMicron():.0f} um")
 
