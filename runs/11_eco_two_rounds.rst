@@ -79,8 +79,9 @@ Three faults of the ECO scripts showed here:
   the minimum-area patches were gone. The database is now written first.
 - The filler step of the antenna session ran with the placement padding
   still set, so it left the padding sites between two flops empty, and the
-  NWells of the flops came 0.48 or 0.96 um apart (NW.b, 356). The padding is
-  now cleared ahead of the filler.
+  NWells of the flops came 0.48 or 0.96 um apart (NW.b, 356). Clearing the
+  padding ahead of the filler did not mend it (run 12); the fillers are now
+  placed in a session of their own (run 13).
 - The mask address register of ``A_ADDR[3]`` of M2 sits above A0, two macros
   away from its pin (a 2.3 mm net behind a repair buffer). Pin buffers now
   serve every macro pin whose net reaches another zone, not only the

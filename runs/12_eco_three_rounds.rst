@@ -3,7 +3,7 @@ Run 12: ECO on run 08, three rounds
 
 ``make eco`` ran its three rounds on the routed database of run 08, with the
 fixes that run 11 called for: the antenna session writes the database ahead of
-its extraction, clears the padding ahead of the filler, and pin buffers serve
+its extraction, sets the padding to zero ahead of the filler, and pin buffers serve
 every macro pin whose net reaches another zone. A macro pin counts in the zone
 just outside its edge (an earlier try counted a top-edge pin inside the macro's
 row band, and buffered 758 pins in round 1 and 654 more in round 2; it was
@@ -59,8 +59,13 @@ Sign-off
 .. code-block:: text
 
    FAIL  electrical  slew/func/slow_1p08V_125C: 1 pins over; worst u_mask_store/u_mask0/u_macro/A_DIN[15] 0.6753 ns (at most 0.5952)
-   PASS  slack, clocks, routing, placement, antenna, grid, lvs, ir, power, gatesim, bench, coverage
-   SIGNOFF_LINE
+   FAIL  drc    rule/NW.b: 357; rule/pSD.b: 133
+   PASS  slack, clocks, routing, placement, antenna, grid, lvs, ir, power, gatesim, bench, coverage, mutants
+   SIGNOFF FAIL garwolin_vdi (not signed off): 22 passed; failed: equiv, rtl, crossings, drc, slack, clocks, electrical, record
+
+Setup slack +0.811 ns and hold slack +0.051 ns over both modes and all three
+corners; cell area 586,490 um2; power 40.3 mW. The NW.b and pSD.b misses are
+empty padding sites between flops, mended in run 13.
 
 Equiv, rtl, crossings, slack, clocks and record also failed, each only on a
 pending row of run 04 or run 08 that nothing fails under any more; those rows

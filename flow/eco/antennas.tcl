@@ -34,9 +34,6 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 padding_keepers::release
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
-# The filler must also take the padding sites, or a gap of one or two sites
-# between two flops breaks the NWell spacing (NW.b, 356 of them in run 11).
-set_placement_padding -masters $padded_masters -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -23,6 +23,7 @@ ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasit
 ECO_IN_SDC=$input/6_final.sdc \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/antennas.tcl RUN_LOG_NAME_STEM=6_eco_antennas
 test -f "$results/6_1_fill.odb"
+"${flow[@]}" run RUN_SCRIPT=flow/eco/fill.tcl RUN_LOG_NAME_STEM=6_eco_fill
 "${flow[@]}" do-6_report do-gds
 test -f "$results/6_final.odb"
 cp "$results/6_1_fill.sdc" "$results/6_final.sdc"
