@@ -81,3 +81,8 @@ max = 2048
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+min = 3912163
+max = 3912165
