@@ -12,7 +12,8 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 .PHONY: synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
-        report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views
+        report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
+        integration
 
 # FLOW STAGES
 synth:
@@ -51,9 +52,10 @@ eco: eco2
 # step runs, and the target fails if any of them failed.
 signoff: eco
 	status=0; \
-	signoff run signoff/garwolin_vdi.toml -j 8 || status=1; \
+	signoff run signoff/garwolin_vdi.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory integration || status=1; \
 	exit $$status
 
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
@@ -68,15 +70,26 @@ own-checks:
 	exit $$status
 
 # HAND-OFF VIEWS
-# The view checks must also reject a fast model from a two-corner session and an
-# abstract that keeps the reserved-track obstructions.
-# Sign-off's SPEF names the tree's nets with a plain '/', which the database
-# escapes, so the timing model cannot read it (run 12). The views use their
-# own extraction at nominal RC until the names are mapped.
+# The views take sign-off's SPEF of each corner, so they need a sign-off run on
+# the same database. The view checks must also reject a fast model from a
+# two-corner session, an abstract that keeps the reserved-track obstructions
+# and a SPEF with a net that the database does not have.
 views:
-	VIEWS_SIGNOFF_SPEF=none scripts/handoff/views.sh $(FINAL_ODB)
+	scripts/handoff/views.sh $(FINAL_ODB)
 	tests/cases/views_wrong_corner.sh
 	tests/cases/views_kept_obstructions.sh
+	tests/cases/views_unmapped_name.sh
+
+# INTEGRATION TRIAL
+# The block is placed against the frame receiver from the views alone. The
+# trial must also reject a pin order with two pins swapped and an abstract with
+# one bottom pin moved.
+integration:
+	status=0; \
+	scripts/handoff/integration_trial.sh build/views build/integration/views || status=1; \
+	tests/cases/integration_swapped_pins.sh || status=1; \
+	tests/cases/integration_moved_pin.sh || status=1; \
+	exit $$status
 
 # CI: through global placement, then the checks on that database
 ci-place:

@@ -57,17 +57,23 @@ at the chip. The model is written from the functional SDC without its
 clock port's driver to every arc, and the chip's own driver is counted by the
 chip.
 
-The SPEF of a corner is sign-off's extraction of that corner when ``make
-signoff`` has run on the same database, and otherwise an extraction with the
-platform's rules at nominal RC for all three corners. The summary names the
-source of each. The timing models are written with the same parasitics.
+The SPEF of each corner is sign-off's extraction of that corner, and the
+timing model of the corner is written with it. ``make signoff`` writes these
+files from the same database just before the views. A views run stops if a
+corner's file is missing or older than the database. The three files differ
+only in their capacitance unit (1.12 pF at slow, 1 pF at typical and 0.88 pF
+at fast), so the corners scale the capacitance of one extraction and keep its
+resistance. The summary names the source of each.
 
-Note that ``make views`` currently takes the nominal extraction for every
-corner. Sign-off's SPEF names the clock tree's nets with a plain ``/`` (for
-example ``clknet_3_2_1_u_accumulator/prefetch_clk``), which the database
-stores escaped, so the timing model of run 12 found those nets unannotated and
-stopped. The corner models therefore differ by their cell libraries only,
-until the names are mapped.
+Sign-off names the nets and buffers of the gated clocks' trees with a plain
+``/`` (for example ``clknet_3_2_1_u_accumulator/prefetch_clk``) and writes
+``|`` as the divider, while the database stores these names with ``\/``. Read
+as it is, the slow SPEF leaves 370 loaded drivers without parasitics and 60
+partly annotated. ``scripts/handoff/map_spef_names.py`` therefore writes each
+SPEF again in the database's names with ``/`` as the divider, and fails on any
+name that matches no net, instance or port of the database. On the final
+database of run 13 it rewrites 1,606 names in each file (803 nets and 803
+buffers), and every loaded driver is then annotated at all three corners.
 
 The checks of a views run are:
 
@@ -75,11 +81,12 @@ The checks of a views run are:
 - each Liberty view has every port, with setup and hold arcs from ``core_clk`` on the pixel inputs and from ``ahb_hclk`` on the AHB inputs, and clock-to-output arcs on the result and AHB outputs;
 - at every load, the fast view's clock-to-output and clock tree path are below 80% of the slow view's, and the typical view's lie between the two.
 
-A view that cannot be written or read fails the run. Two test cases show that
-the checks reject bad views. ``tests/cases/views_wrong_corner.sh`` writes a
-fast model in a session with the slow corner also loaded, and
+A view that cannot be written or read fails the run. Three test cases show
+that the checks reject bad views. ``tests/cases/views_wrong_corner.sh`` writes
+a fast model in a session with the slow corner also loaded,
 ``tests/cases/views_kept_obstructions.sh`` writes an abstract that keeps the
-flow's reserved-track obstructions.
+flow's reserved-track obstructions, and ``tests/cases/views_unmapped_name.sh``
+gives the name map one tree net that the database does not have.
 
 Outline and pins
 ----------------
@@ -292,6 +299,130 @@ trial writes no SPEF or GDS, and its timing figures will change with routing.
 - The LEF check passed: 187 pins on the bottom edge, 92 on the left and 18 on the right, the supply stripes on TopMetal1, no TopMetal2 shape and every reserved track open. 4,441 reserved-track obstructions of the flow were left out.
 - The Liberty check passed on all three views. ``ahb_htrans[0]`` reaches no cell and has no arc, since a transfer is taken on ``ahb_htrans[1]`` alone.
 - The corner comparison passed. The highest ratio of fast to slow was 0.56, on the clock tree path of ``core_clk``. A fast model written with both corners loaded was rejected, with clock-to-output up to 1.08 times the slow view's.
+
+Integration trial
+-----------------
+
+The integration trial places the block the way the chip will, from the views
+and the PDK alone. ``make integration`` runs it on ``build/views``, and ``make
+signoff`` runs that target after ``make views``. By hand it is
+``scripts/handoff/integration_trial.sh VIEWS OUT``, which runs
+``scripts/handoff/integration_trial.py`` in one OpenROAD session. It reads
+nothing but the views folder and the platform's technology LEF, cell LEFs and
+GDS layer map.
+
+The trial builds a test top. The die is 50.4 um larger than the block on every
+side, and the abstract is placed in R0 at (50.4, 50.4) um, which lies on the
+Metal4 and Metal5 track grid. Along the bottom edge of the die a row of
+frame-receiver pins is placed from ``pin_order``, in its order and at its
+pitch, on the layer of the block's bottom pins, with the first receiver pin
+under the leftmost bottom pin of the block. Every port in the file is
+connected straight across from its receiver pin to the block pin of the same
+name. The trial then checks that:
+
+- no two of these straight connections cross or touch;
+- every bottom pin of the block is named in ``pin_order`` and lies on the layer of its receiver pin, at the same x within the manufacturing grid (0.005 um);
+- every reserved Metal4 and Metal5 track of ``rules/track_grid.tcl`` is open to a 0.20 um chip wire, which means that each obstruction and pin shape of the abstract keeps the spacing of the technology LEF's table from that wire, taken at the width of the wider of the two and their run side by side;
+- the abstract and the GDS have no shape on TopMetal2;
+- the frame receiver's budgets are met with the block as a Liberty cell, setup at the slow corner and hold at the fast corner.
+
+Metal4 inside a macro is left out of the track check, because it belongs to
+the macro. The abstract does not show the macros, so their outlines are taken
+from the SRAM references in the GDS, and their number is compared with the
+netlist.
+
+The timing test top drives the pixel inputs and loads the result outputs
+(10 fF) straight from its own ports, with ``core_clk`` at 9.523 ns (105 MHz)
+and an uncertainty of 0.30 ns for setup and 0.05 ns for hold. The budgets of
+the section Port budgets count from the block's mean clock arrival, which the
+trial reads from the views summary for each corner. The clock at the block
+pin starts at zero in the test top, so the arrival is added to every delay.
+The inputs arrive 3.8 ns (setup) and 0.0 ns (hold) after the mean arrival,
+and the outputs must be stable 4.8 ns before the next edge at the mean arrival
+and held until that arrival. The clock is propagated, because with an ideal
+clock OpenSTA takes the model's clock tree path off every arc, and in a
+session with two corners it takes that path from the first corner's model.
+Every pixel input and result output must have a timed path, so a port whose
+arcs are lost fails.
+
+A missing view, a line of ``pin_order`` that is neither a port bit, a comment
+nor the pitch, a view that cannot be read and a crash all end in ``INTEGRATION
+FAIL``. Only a clean exit whose last line is ``INTEGRATION PASS`` passes. Two
+test cases show that the trial rejects a damaged hand-off. Each builds its
+copy of the views under ``build/integration/cases/``, with links to the
+undamaged views, and passes only when the trial fails for that damage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - damage
+   * - ``tests/cases/integration_swapped_pins.sh``
+     - ``pix_data[40]`` and ``pix_data[41]`` swapped in the pin order
+   * - ``tests/cases/integration_moved_pin.sh``
+     - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
+
+We ran the trial on the views that ``make views`` wrote from
+``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb`` of run 13.
+The timing models of that views run were written with the platform's
+extraction at nominal RC for all three corners, as its summary states, so the
+slack figures below will move with the corner extractions.
+
+.. list-table:: Integration trial on the views of run 13
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - check
+     - result
+     - figure
+   * - pin order
+     - pass
+     - 187 pins at 2.40 um
+   * - crossings
+     - pass
+     - none of 187 connections cross
+   * - alignment
+     - pass
+     - 187 pins on Metal2, largest offset 0.000 um
+   * - reserved tracks
+     - fail
+     - Metal4 1,166 of 1,166 open, Metal5 357 of 667 open
+   * - TopMetal2
+     - pass
+     - no shape in the abstract or the GDS
+   * - pixel setup, slow
+     - pass
+     - worst slack 2.238 ns (``pix_sop``), mean arrival 2.009 ns
+   * - result setup, slow
+     - pass
+     - worst slack 3.153 ns (``res_data[17]``)
+   * - pixel hold, fast
+     - pass
+     - worst slack 0.285 ns (``pix_sop``), mean arrival 0.956 ns
+   * - result hold, fast
+     - pass
+     - worst slack 0.170 ns (``res_data[42]``)
+
+The trial ends in ``INTEGRATION FAIL`` on the reserved tracks. Every Metal5
+power strap of the abstract is 1.46 um wide, while the database draws it
+1.40 um wide. The VSS strap from x = 1,966.8 um, for example, runs from
+y = 31.85 to 33.25 um in the database and from 31.82 to 33.28 um in the
+abstract. A chip wire on the reserved track beside it is then 0.22 um away,
+and the technology asks for 0.24 um beside a line wider than 0.39 um over a
+run of more than 1 um. The 319 strap rectangles close 310 of the 667 reserved
+Metal5 tracks along part of their length. The LEF check of a views run
+measures the same gaps against the minimum spacing of 0.21 um, so it passes
+this abstract. A copy of the abstract with the Metal5 straps narrowed to
+1.40 um passed every check of the trial.
+
+Both damage cases were rejected for their own fault. The swapped pins gave a
+crossing of ``pix_data[40]`` and ``pix_data[41]`` and two pins 2.400 um from
+their receiver pins, and the moved pin an offset of +0.960 um.
+
+One run of the trial takes about 5 s and ``make integration`` with its two
+cases about 20 s. The trial needs the views, which CI does not build, so it
+does not run in CI. It runs with ``make signoff`` and by hand.
 
 What the chip must keep
 -----------------------

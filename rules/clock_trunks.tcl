@@ -121,3 +121,283 @@ proc clock_trunks::apply {} {
     puts "Clock trunks on Metal4 and Metal5: [llength $trunks] nets"
     return $trunks
 }
+
+# PIN COLUMNS
+# A trunk lands on its pins by via stacks, which need a free Metal4 track over
+# the pin. Where a supply strap, a reserved track or another trunk pin's
+# column sits there, the router jogs on Metal3 to the next free track (937
+# shapes in run 13). Each tree cell whose trunk pins have no free track moves
+# along its row to the nearest free place where they all have one.
+namespace eval clock_trunks {
+    variable moved_names {}
+    variable column_gap 6.0      ;# um between two trunk pins on one track
+    variable search_sites 16
+}
+
+proc clock_trunks::layer_boxes {layer_name} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+                    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $layer_name} {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $boxes
+}
+
+# Boxes that block a Metal4 track, binned by 10 um of x.
+proc clock_trunks::index_blockages {} {
+    variable blocked
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    # Half a track wire and the wide-wire spacing
+    set halo [expr {round(0.34 * $dbu)}]
+    set bin [expr {10 * $dbu}]
+    array unset blocked
+    foreach box [layer_boxes Metal4] {
+        lassign $box x1 y1 x2 y2
+        set x1 [expr {$x1 - $halo}]
+        set x2 [expr {$x2 + $halo}]
+        for {set b [expr {$x1 / $bin}]} {$b <= $x2 / $bin} {incr b} {
+            lappend blocked($b) [list $x1 $y1 $x2 $y2]
+        }
+    }
+}
+
+proc clock_trunks::track_free {x y1 y2} {
+    variable blocked
+    variable claimed
+    variable column_gap
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set b [expr {$x / (10 * $dbu)}]
+    if {[info exists blocked($b)]} {
+        foreach box $blocked($b) {
+            lassign $box bx1 by1 bx2 by2
+            if {$x > $bx1 && $x < $bx2 && $y2 > $by1 && $y1 < $by2} {
+                return 0
+            }
+        }
+    }
+    if {[info exists claimed($x)]} {
+        set gap [expr {round($column_gap * $dbu)}]
+        foreach y $claimed($x) {
+            if {abs($y - ($y1 + $y2) / 2) < $gap} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Metal1 boxes of a pin with the cell placed at x, in DBU.
+proc clock_trunks::pin_boxes {iterm x y} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "Metal1"} {
+                continue
+            }
+            set bx1 [$box xMin]
+            set bx2 [$box xMax]
+            set by1 [$box yMin]
+            set by2 [$box yMax]
+            if {$orient in {MY R180}} {
+                lassign [list [expr {$width - $bx2}] [expr {$width - $bx1}]] bx1 bx2
+            }
+            if {$orient in {MX R180}} {
+                lassign [list [expr {$height - $by2}] [expr {$height - $by1}]] by1 by2
+            }
+            lappend boxes [list [expr {$x + $bx1}] [expr {$y + $by1}] [expr {$x + $bx2}] [expr {$y + $by2}]]
+        }
+    }
+    return $boxes
+}
+
+# Free tracks over a pin, as {x y}, with the cell at x.
+proc clock_trunks::pin_tracks {iterm x y} {
+    variable pitch
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    # Via1 inside the Metal1 pin with its enclosure
+    set inset [expr {round(0.105 * $dbu)}]
+    set tracks {}
+    foreach box [pin_boxes $iterm $x $y] {
+        lassign $box x1 y1 x2 y2
+        if {$y2 - $y1 < round(0.29 * $dbu)} {
+            continue
+        }
+        set low [expr {$x1 + $inset}]
+        set high [expr {$x2 - $inset}]
+        for {set track [expr {(($low + $pitch - 1) / $pitch) * $pitch}]} {$track <= $high} {incr track $pitch} {
+            if {[track_free $track $y1 $y2]} {
+                lappend tracks [list $track [expr {($y1 + $y2) / 2}]]
+            }
+        }
+    }
+    return $tracks
+}
+
+# A track for every trunk pin of the cell at x, or an empty list.
+proc clock_trunks::cell_tracks {inst pins x y} {
+    set chosen {}
+    foreach iterm $pins {
+        set tracks [pin_tracks $iterm $x $y]
+        if {![llength $tracks]} {
+            return {}
+        }
+        lappend chosen [lindex $tracks 0]
+    }
+    return $chosen
+}
+
+proc clock_trunks::claim {tracks} {
+    variable claimed
+    foreach track $tracks {
+        lassign $track x y
+        lappend claimed($x) $y
+    }
+}
+
+proc clock_trunks::align_pins {padded_masters} {
+    variable moved_names
+    variable pitch
+    variable claimed
+    variable search_sites
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitch [expr {round(0.48 * $dbu)}]
+    array unset claimed
+    set moved_names {}
+    index_blockages
+
+    # Trunk pins by cell
+    set cell_pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            dict lappend cell_pins [[$iterm getInst] getName] $iterm
+        }
+    }
+
+    # Row occupancy, with one site of padding on each side of padded cells
+    set padded [dict create]
+    foreach name $padded_masters {
+        dict set padded $name 1
+    }
+    array set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $pitch : 0}]
+        lappend spans([$box yMin]) [list [expr {[$box xMin] - $pad}] [expr {[$box xMax] + $pad}] [$inst getName]]
+    }
+    array set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend rows([$box yMin]) [list [$box xMin] [$box xMax]]
+    }
+
+    # Cells already on free tracks claim them first, so that a move never
+    # takes a column that a fixed cell needs.
+    set stuck {}
+    foreach name [lsort [dict keys $cell_pins]] {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        set tracks [cell_tracks $inst [dict get $cell_pins $name] $x $y]
+        if {[llength $tracks]} {
+            claim $tracks
+        } else {
+            lappend stuck $name
+        }
+    }
+
+    set unplaced 0
+    foreach name $stuck {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ni {PLACED}} {
+            incr unplaced
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $pitch : 0}]
+        set found ""
+        for {set step 1} {$step <= $search_sites && $found eq ""} {incr step} {
+            foreach sign {1 -1} {
+                set new_x [expr {$x + $sign * $step * $pitch}]
+                set x1 [expr {$new_x - $pad}]
+                set x2 [expr {$new_x + $width + $pad}]
+                set in_row 0
+                foreach span $rows($y) {
+                    if {$new_x >= [lindex $span 0] && $new_x + $width <= [lindex $span 1]} {
+                        set in_row 1
+                    }
+                }
+                if {!$in_row} {
+                    continue
+                }
+                set clear 1
+                foreach span $spans($y) {
+                    lassign $span s1 s2 other
+                    if {$other ne $name && $x2 > $s1 && $x1 < $s2} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set tracks [cell_tracks $inst [dict get $cell_pins $name] $new_x $y]
+                if {[llength $tracks]} {
+                    set found [list $new_x $tracks]
+                    break
+                }
+            }
+        }
+        if {$found eq ""} {
+            continue
+        }
+        lassign $found new_x tracks
+        $inst setLocation $new_x $y
+        claim $tracks
+        set kept {}
+        foreach span $spans($y) {
+            if {[lindex $span 2] ne $name} {
+                lappend kept $span
+            }
+        }
+        lappend kept [list [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] $name]
+        set spans($y) $kept
+        lappend moved_names $name
+    }
+    set left [expr {[llength $stuck] - [llength $moved_names]}]
+    puts "Clock trunks: [dict size $cell_pins] tree cells, [llength $stuck] without a free track over a trunk pin, [llength $moved_names] moved, $left left"
+    return $moved_names
+}

@@ -84,7 +84,7 @@ foreach inst [$block getInsts] {
 }
 foreach corner {slow fast} {
     lassign [corner_slack $corner min $sram_pins] worst total failing
-    puts [format "SRAM input hold at %s: worst %.3f ns, %d failing of %d pins" $corner $worst $failing [llength $sram_pins]]
+    puts [format "SRAM input hold at %s, stage estimate (not a sign-off verdict): worst %.3f ns, %d failing of %d pins" $corner $worst $failing [llength $sram_pins]]
 }
 
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end

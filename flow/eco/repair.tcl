@@ -94,6 +94,12 @@ puts "eco: $removed antenna cells removed from padding sites"
 remove_fillers
 global_route -start_incremental
 
+# SRAM INPUTS
+# Read before any net changes, while every net carries sign-off's extraction.
+# The limit is the SRAM Liberty's at slow.
+source flow/eco/sram_inputs.tcl
+sram_inputs::repair 0.5952 20
+
 # Nets that the ECO changes carry no parasitics until the end: any estimate
 # beside the read extraction stops repair (EST-0104). Repair sizes buffers
 # along its own Steiner trees, and the margins cover the routed detours.
@@ -144,6 +150,14 @@ puts "eco: [dict size $changed_insts] cells new, resized or moved"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TRUNK PIN COLUMNS
+# Tree cells that the ECO added or moved get a free Metal4 track over their
+# trunk pins, as in the tree stage.
+foreach name [clock_trunks::align_pins $padded_masters] {
+    dict set changed_insts $name 1
 }
 check_placement -verbose
 

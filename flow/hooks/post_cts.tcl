@@ -9,6 +9,11 @@ estimate_parasitics -placement
 source flow/hooks/sram_clock.tcl
 sram_clock::attach
 
+# REGISTERS ON UPPER TREE NETS
+source flow/hooks/clock_sinks.tcl
+clock_sinks::split
+estimate_parasitics -placement
+
 # SHIFT PATHS
 # From here on scan_en is left free and scan_in arrives as early as in shift,
 # so that hold repair also sees each chain from its port and from each flop to
@@ -22,3 +27,10 @@ detailed_placement
 check_placement -verbose
 global_connect
 sram_clock::report
+
+# TRUNK PIN COLUMNS
+# Moved cells go to free sites only, so the placement stays legal.
+source rules/placement_padding.tcl
+source rules/clock_trunks.tcl
+clock_trunks::align_pins $padded_masters
+check_placement -verbose

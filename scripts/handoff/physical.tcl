@@ -60,6 +60,20 @@ set macros [open $work/macros.txt w]
 puts $macros [join [lsort -unique $macro_masters] "\n"]
 close $macros
 
+# NAMES FOR THE SPEF MAP
+set names [open $work/names.txt w]
+puts $names "design [$block getName]"
+foreach net [$block getNets] {
+    puts $names "net [$net getName]"
+}
+foreach inst [$block getInsts] {
+    puts $names "inst [$inst getName]"
+}
+foreach bterm [$block getBTerms] {
+    puts $names "port [$bterm getName]"
+}
+close $names
+
 # NETLISTS
 # Cells without a signal pin (fill) go only into the netlist with supplies.
 set physical_only {}
@@ -145,27 +159,90 @@ foreach name {Metal1 Metal2 Metal3} {
     odb::dbObstruction_create $block [$tech findLayer $name] [$core xMin] [$core yMin] [$core xMax] [$core yMax]
 }
 
+# Track obstructions stop one spacing short of every supply strap on their
+# layer. write_abstract_lef merges all shapes of a layer before it writes
+# them, and an obstruction over the edge of a strap would widen the strap
+# (1.40 um drawn, 1.46 um on Metal5). The reserved track beside it would then
+# need the wide-metal spacing of 0.24 um with only 0.22 um left. The via
+# stacks lie inside the straps.
+set straps {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [[$sbox getTechLayer] getName] in $track_grid::reserved_layers} {
+                dict lappend straps [[$sbox getTechLayer] getName] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+}
+
 set track_obstructions 0
+set strap_count 0
 foreach name $track_grid::reserved_layers {
     set layer [$tech findLayer $name]
     set pitch [track_grid::dbu [track_grid::pitch $name]]
     set vertical [track_grid::is_vertical $name]
-    set length [expr {$vertical ? [$die xMax] : [$die yMax]}]
+    set gap [$layer getSpacing]
+    if {$vertical} {
+        set length [$die xMax]
+        set along_start [$die yMin]
+        set along_end [$die yMax]
+    } else {
+        set length [$die yMax]
+        set along_start [$die xMin]
+        set along_end [$die xMax]
+    }
+
+    set cuts {}
+    if {[dict exists $straps $name]} {
+        foreach box [dict get $straps $name] {
+            lassign $box x1 y1 x2 y2
+            if {$vertical} {
+                lassign [list $x1 $x2 $y1 $y2] across_low across_high along_low along_high
+            } else {
+                lassign [list $y1 $y2 $x1 $x2] across_low across_high along_low along_high
+            }
+            set first [expr {int(ceil(double($across_low - $wire / 2) / $pitch))}]
+            set last [expr {int(floor(double($across_high + $wire / 2) / $pitch))}]
+            for {set index $first} {$index <= $last} {incr index} {
+                dict lappend cuts $index [list [expr {$along_low - $gap}] [expr {$along_high + $gap}]]
+            }
+            incr strap_count
+        }
+    }
+
     for {set index 1} {$index * $pitch < $length} {incr index} {
         if {$index % $track_grid::reserved_every == 0} {
             continue
         }
         set low [expr {$index * $pitch - $wire / 2}]
         set high [expr {min($index * $pitch + $wire / 2, $length)}]
-        if {$vertical} {
-            odb::dbObstruction_create $block $layer $low [$die yMin] $high [$die yMax]
-        } else {
-            odb::dbObstruction_create $block $layer [$die xMin] $low [$die xMax] $high
+        set pieces {}
+        set start $along_start
+        if {[dict exists $cuts $index]} {
+            foreach cut [lsort -integer -index 0 [dict get $cuts $index]] {
+                lassign $cut cut_low cut_high
+                if {$cut_low > $start} {
+                    lappend pieces [list $start $cut_low]
+                }
+                set start [expr {max($start, $cut_high)}]
+            }
         }
-        incr track_obstructions
+        if {$start < $along_end} {
+            lappend pieces [list $start $along_end]
+        }
+        foreach piece $pieces {
+            lassign $piece start end
+            if {$vertical} {
+                odb::dbObstruction_create $block $layer $low $start $high $end
+            } else {
+                odb::dbObstruction_create $block $layer $start $low $end $high
+            }
+            incr track_obstructions
+        }
     }
 }
-puts "obstructions on tracks that are not reserved: $track_obstructions"
+puts "obstructions on tracks that are not reserved: $track_obstructions, stopped short of $strap_count supply straps"
 
 set layer [$tech findLayer TopMetal1]
 set clearance [$layer getSpacing]

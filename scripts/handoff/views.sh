@@ -64,19 +64,22 @@ while read -r corner stdcell sram_suffix signoff_corner; do
         [ -f "$library" ] || fail "$library not found"
     done
 
-    # Sign-off's corner extraction, when it was made from this database,
-    # carries the corner's RC. Otherwise every corner reads the nominal one.
+    # Sign-off writes the clock tree's names with a plain '/', which the
+    # database escapes, so its SPEF is mapped back to the database's names.
     spef=$out/spef/garwolin_vdi_$corner.spef
     signoff_spef=$signoff_parasitics/$signoff_corner.spef
     if [ "$trial" = 1 ]; then
         spef=$out/work/garwolin_vdi.spef
         echo "spef $corner: estimated from placement, not handed off" | tee -a "$summary"
-    elif [ -f "$signoff_spef" ] && [ "$signoff_spef" -nt "$database" ]; then
-        cp "$signoff_spef" "$spef"
-        echo "spef $corner: sign-off extraction $signoff_spef" | tee -a "$summary"
+    elif [ ! -f "$signoff_spef" ]; then
+        fail "$signoff_spef not found, run signoff on $database first"
+    elif [ ! "$signoff_spef" -nt "$database" ]; then
+        fail "$signoff_spef is older than $database"
     else
-        cp "$out/work/garwolin_vdi.spef" "$spef"
-        echo "spef $corner: extracted with the platform rules, nominal RC" | tee -a "$summary"
+        echo "spef $corner: sign-off extraction $signoff_spef, $(grep -m 1 '^\*C_UNIT' "$signoff_spef")" | tee -a "$summary"
+        python3 scripts/handoff/map_spef_names.py --names "$out/work/names.txt" "$signoff_spef" "$spef" 2>&1 \
+            | tee -a "$summary"
+        [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the names of $signoff_spef do not map to $database"
     fi
 
     VIEWS_DB=$database VIEWS_CORNER=$corner VIEWS_LIBS=$libraries VIEWS_SPEF=$spef VIEWS_TRIAL=$trial \

@@ -27,7 +27,7 @@ The design is **not signed off**. The last full sign-off ran on run 13: the rout
 database of run 08 (flow of commit 94537b1) after the three-round ECO of `make eco`
 (scripts of the commit that adds this table; run 12 was the same ECO before the fillers
 got a session of their own). Its verdict is `SIGNOFF OPEN` (28 checks pass, electrical
-open): one SRAM input pin misses its slew limit, and the clock trunk rule and the corner RC of the Liberty views are open.
+open): one SRAM input pin misses its slew limit, and the clock trunk rule is open.
 Every open item stands in `signoff/pending`. The records are in `runs/`.
 
 | target | required | measured | state | source |
@@ -55,9 +55,8 @@ the hand-off views. The four-state reset check on the final netlist, the scan sh
 through all eight chains and the floorplan and scan target check ran on run 12, whose
 netlist and placement run 13 keeps apart from its fillers. Each passed except the trunk
 measurement, and each is seen to reject a damaged input. The
-Liberty views take the flow's extraction at nominal RC for every corner, because the
-sign-off SPEF names the tree's nets in a way that the database does not
-(`doc/integration.rst`).
+Liberty views and the SPEF of each corner take sign-off's extraction of that corner,
+written again in the database's names (*Garwolin-VDI integration notes*, section Views).
 
 ## Test command
 
