@@ -77,16 +77,21 @@ buffers), and every loaded driver is then annotated at all three corners.
 
 The checks of a views run are:
 
-- the LEF has every port of the database with its direction, layer and shapes, the die size, no shape on TopMetal2, and every reserved track open;
+- the LEF has every port of the database with its direction, layer and shapes, the die size, no shape on TopMetal2, and every Metal4 and Metal5 supply strap exactly as the database draws it;
+- every reserved track is open, which means that each obstruction and pin shape of the LEF keeps the spacing of the technology LEF's table from a 0.20 um wire on the track, taken at the width of the wider of the two and their run side by side;
 - each Liberty view has every port, with setup and hold arcs from ``core_clk`` on the pixel inputs and from ``ahb_hclk`` on the AHB inputs, and clock-to-output arcs on the result and AHB outputs;
 - at every load, the fast view's clock-to-output and clock tree path are below 80% of the slow view's, and the typical view's lie between the two.
 
-A view that cannot be written or read fails the run. Three test cases show
+A view that cannot be written or read fails the run, and so does a spacing
+rule of Metal4 or Metal5 that the LEF check cannot read. Four test cases show
 that the checks reject bad views. ``tests/cases/views_wrong_corner.sh`` writes
 a fast model in a session with the slow corner also loaded,
 ``tests/cases/views_kept_obstructions.sh`` writes an abstract that keeps the
 flow's reserved-track obstructions, and ``tests/cases/views_unmapped_name.sh``
 gives the name map one tree net that the database does not have.
+``tests/cases/views_wide_straps.sh`` widens every 1.40 um Metal5 strap of the
+abstract by 0.03 um on each side. The reserved wire beside it is then 0.22 um
+away, which the minimum spacing of 0.21 um allows and the table does not.
 
 Outline and pins
 ----------------
@@ -174,6 +179,7 @@ nothing else over the block:
 
 - Metal1 to Metal3 are covered by one obstruction over the core;
 - every Metal4 and Metal5 track that is not reserved carries an obstruction one wire wide (0.20 um), so a chip wire on a reserved track sees only narrow shapes and needs only the minimum spacing. One wide obstruction between two reserved tracks would call for the wider spacing of the technology's table and close the track;
+- these track obstructions stop 0.21 um short of every Metal4 and Metal5 supply strap on their track. ``write_abstract_lef`` merges all shapes of a layer, and an obstruction over the edge of a strap would widen it (a 1.40 um Metal5 strap to 1.46 um). The reserved wire beside it would then be 0.22 um from a line wider than 0.39 um over a run of more than 1 um, where the table asks for 0.24 um;
 - TopMetal1 is covered apart from the supply pins;
 - the block's own shapes are written as drawn, without bloating.
 
@@ -363,11 +369,10 @@ undamaged views, and passes only when the trial fails for that damage.
    * - ``tests/cases/integration_moved_pin.sh``
      - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
 
-We ran the trial on the views that ``make views`` wrote from
-``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb`` of run 13.
-The timing models of that views run were written with the platform's
-extraction at nominal RC for all three corners, as its summary states, so the
-slack figures below will move with the corner extractions.
+We ran the trial on views written from
+``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb`` of run 13 into
+``build/views_fix``, with sign-off's extraction of each corner mapped to the
+database's names. The trial ended in ``INTEGRATION PASS``.
 
 .. list-table:: Integration trial on the views of run 13
    :header-rows: 1
@@ -386,35 +391,26 @@ slack figures below will move with the corner extractions.
      - pass
      - 187 pins on Metal2, largest offset 0.000 um
    * - reserved tracks
-     - fail
-     - Metal4 1,166 of 1,166 open, Metal5 357 of 667 open
+     - pass
+     - Metal4 1,166 of 1,166 open, Metal5 667 of 667 open
    * - TopMetal2
      - pass
      - no shape in the abstract or the GDS
    * - pixel setup, slow
      - pass
-     - worst slack 2.238 ns (``pix_sop``), mean arrival 2.009 ns
+     - worst slack 2.075 ns (``pix_sop``), mean arrival 2.038 ns
    * - result setup, slow
      - pass
-     - worst slack 3.153 ns (``res_data[17]``)
+     - worst slack 3.070 ns (``res_data[17]``)
    * - pixel hold, fast
      - pass
-     - worst slack 0.285 ns (``pix_sop``), mean arrival 0.956 ns
+     - worst slack 0.270 ns (``pix_sop``), mean arrival 0.941 ns
    * - result hold, fast
      - pass
-     - worst slack 0.170 ns (``res_data[42]``)
+     - worst slack 0.167 ns (``res_data[42]``)
 
-The trial ends in ``INTEGRATION FAIL`` on the reserved tracks. Every Metal5
-power strap of the abstract is 1.46 um wide, while the database draws it
-1.40 um wide. The VSS strap from x = 1,966.8 um, for example, runs from
-y = 31.85 to 33.25 um in the database and from 31.82 to 33.28 um in the
-abstract. A chip wire on the reserved track beside it is then 0.22 um away,
-and the technology asks for 0.24 um beside a line wider than 0.39 um over a
-run of more than 1 um. The 319 strap rectangles close 310 of the 667 reserved
-Metal5 tracks along part of their length. The LEF check of a views run
-measures the same gaps against the minimum spacing of 0.21 um, so it passes
-this abstract. A copy of the abstract with the Metal5 straps narrowed to
-1.40 um passed every check of the trial.
+The LEF check of the same views run found all 435 Metal4 and Metal5 straps at
+their drawn width of 1.40 um and the same open tracks as the trial.
 
 Both damage cases were rejected for their own fault. The swapped pins gave a
 crossing of ``pix_data[40]`` and ``pix_data[41]`` and two pins 2.400 um from

@@ -35,7 +35,9 @@ if {![dict exists $library_corners $corner]} {
 }
 lassign [dict get $library_corners $corner] stdcell_lib sram_suffix
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/$stdcell_lib]
+# The platform's copy of the cell Liberty, as in the flow and sign-off. The
+# kit's newer copy adds pin capacitance ranges that move arrivals by up to 0.03 ns.
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$stdcell_lib]
 foreach macro {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_suffix
 }
@@ -190,6 +192,58 @@ dict for {clock pins} $registers {
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $clock $mean
     puts "$clock: [llength $pins] register clock pins, insertion min [ns $low] mean [ns $mean] max [ns $high] ns, skew [ns [expr {$high - $low}]] ns"
+}
+
+# BRANCHES
+# The spread of insertion by gated branch, named by its clock gate, so that the
+# branches that set the skew can be read off.
+proc branch_of {net} {
+    variable ::branch_cache
+    set name [$net getName]
+    if {[info exists ::branch_cache($name)]} {
+        return $::branch_cache($name)
+    }
+    set branch ungated
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *lgcp* $master]} {
+            set branch [$inst getName]
+        } else {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set branch [branch_of [$input getNet]]
+                    break
+                }
+            }
+        }
+    }
+    set ::branch_cache($name) $branch
+    return $branch
+}
+dict for {clock pins} $registers {
+    set branches [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend branches [branch_of [$iterm getNet]] [middle $pin]
+    }
+    set rows {}
+    dict for {branch times} $branches {
+        lappend rows [list $branch [llength $times] [tcl::mathfunc::min {*}$times] \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]]
+    }
+    puts "$clock: [llength $rows] branches"
+    foreach row [lrange [lsort -real -decreasing -index 4 $rows] 0 4] {
+        lassign $row branch count low mean high
+        puts "$clock: latest branch $branch, $count pins, insertion [ns $low] to [ns $high] ns, mean [ns $mean]"
+    }
+    foreach row [lrange [lsort -real -increasing -index 2 $rows] 0 4] {
+        lassign $row branch count low mean high
+        puts "$clock: earliest branch $branch, $count pins, insertion [ns $low] to [ns $high] ns, mean [ns $mean]"
+    }
 }
 
 # SRAM CLOCK PINS

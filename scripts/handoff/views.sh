@@ -109,7 +109,7 @@ status=0
 VIEWS_DB=$database VIEWS_LEF=$out/garwolin_vdi.lef \
     run_openroad "$out/work/check_lef.log" scripts/handoff/check_lef.tcl
 lef_status=$?
-grep -E "^(size|pins|obstructions|FAIL|LEF)" "$out/work/check_lef.log" | tee -a "$summary"
+grep -E "^(size|pins|supply|tracks|obstructions|FAIL|LEF)" "$out/work/check_lef.log" | tee -a "$summary"
 if [ $lef_status -ne 0 ]; then
     grep -q "^LEF FAIL" "$out/work/check_lef.log" || echo "LEF FAIL: check ended with status $lef_status" | tee -a "$summary"
     status=1
