@@ -189,6 +189,9 @@ Clock and power
 ---------------
 
 - ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The first route gives it twice the width and spacing, because without that rule the detailed router stopped (run 09). The wide rule moved the Metal4 drops up to 2 um off the buffer pins, so that the landing ran on Metal3 (run 08), and the ECO routes every trunk again at the default rule. Leaf nets use any signal layer.
+- A trunk reaches each buffer or gate pin by a via stack straight up to Metal4, so every trunk pin needs a free Metal4 track above it, clear of the supply straps, the reserved tracks and the column of another trunk pin. After the tree is built, a tree cell whose trunk pins lack one moves along its row to the nearest free place where they all have it. On a narrow pin every track must be free, because the router's pin access may start on any of them.
+- A net that drives tree cells and registers together is judged as a leaf by the trunk measurement. Where such a net runs more than 100 um to its next buffer level it is a trunk in all but name, so its registers are moved behind a buffer of their own and the net then drives tree cells only.
+- The global router leaves each trunk pin a stack of guides below Metal4 as large as its gcell. Those guides are cut down to the pin, so that the detailed router lands by a via stack. A net whose pin reaches Metal4 only through a neighbouring gcell keeps its guides, because cutting them leaves its Metal4 guide unconnected and the detailed router stops (DRT-0229).
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
 - The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
 - Every clock net keeps the library's fanout limit of 8.

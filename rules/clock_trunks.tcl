@@ -71,12 +71,17 @@ proc clock_trunks::clip_guides {margin_um {only {}}} {
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
     set lowest [[[ord::get_db_tech] findLayer Metal4] getRoutingLevel]
     set clipped 0
+    set kept 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || ![is_trunk $net]
             || ([llength $only] && [lsearch -exact $only [$net getName]] < 0)} {
             continue
         }
         set windows [pin_windows $net $margin]
+        if {![windows_reach_trunk_layers $net $windows $lowest]} {
+            incr kept
+            continue
+        }
         foreach guide [$net getGuides] {
             set layer [$guide getLayer]
             if {[$layer getRoutingLevel] >= $lowest} {
@@ -100,7 +105,36 @@ proc clock_trunks::clip_guides {margin_um {only {}}} {
             incr clipped
         }
     }
-    puts "Clock trunks: $clipped guides below Metal4 cut down to the pins"
+    puts "Clock trunks: $clipped guides below Metal4 cut down to the pins, $kept nets kept whole"
+}
+
+# A pin whose gcell has no trunk-layer guide reaches the trunk through a
+# neighbouring gcell. Cutting such a net's lower guides leaves its Metal4
+# guide without a connection, and the detailed router stops (DRT-0229), so
+# the net keeps its guides.
+proc clock_trunks::windows_reach_trunk_layers {net windows lowest} {
+    set upper {}
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getRoutingLevel] >= $lowest} {
+            set box [$guide getBox]
+            lappend upper [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach window $windows {
+        lassign $window x1 y1 x2 y2
+        set reached 0
+        foreach box $upper {
+            lassign $box gx1 gy1 gx2 gy2
+            if {$x1 < $gx2 && $x2 > $gx1 && $y1 < $gy2 && $y2 > $gy1} {
+                set reached 1
+                break
+            }
+        }
+        if {!$reached} {
+            return 0
+        }
+    }
+    return 1
 }
 
 proc clock_trunks::apply {} {
@@ -132,6 +166,7 @@ namespace eval clock_trunks {
     variable moved_names {}
     variable column_gap 6.0      ;# um between two trunk pins on one track
     variable search_sites 16
+    variable narrow_pin 3            ;# tracks over a pin that all must be free
 }
 
 proc clock_trunks::layer_boxes {layer_name} {
@@ -237,13 +272,16 @@ proc clock_trunks::pin_boxes {iterm x y} {
     return $boxes
 }
 
-# Free tracks over a pin, as {x y}, with the cell at x.
+# Free tracks over a pin, as {x y}, with the cell at x. The router's pin
+# access takes any track over a narrow pin, so there every track must be free.
 proc clock_trunks::pin_tracks {iterm x y} {
     variable pitch
+    variable narrow_pin
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     # Via1 inside the Metal1 pin with its enclosure
     set inset [expr {round(0.105 * $dbu)}]
     set tracks {}
+    set blocked 0
     foreach box [pin_boxes $iterm $x $y] {
         lassign $box x1 y1 x2 y2
         if {$y2 - $y1 < round(0.29 * $dbu)} {
@@ -254,21 +292,31 @@ proc clock_trunks::pin_tracks {iterm x y} {
         for {set track [expr {(($low + $pitch - 1) / $pitch) * $pitch}]} {$track <= $high} {incr track $pitch} {
             if {[track_free $track $y1 $y2]} {
                 lappend tracks [list $track [expr {($y1 + $y2) / 2}]]
+            } else {
+                incr blocked
             }
         }
+    }
+    if {$blocked && [llength $tracks] + $blocked <= $narrow_pin} {
+        return {}
     }
     return $tracks
 }
 
 # A track for every trunk pin of the cell at x, or an empty list.
 proc clock_trunks::cell_tracks {inst pins x y} {
+    variable narrow_pin
     set chosen {}
     foreach iterm $pins {
         set tracks [pin_tracks $iterm $x $y]
         if {![llength $tracks]} {
             return {}
         }
-        lappend chosen [lindex $tracks 0]
+        if {[llength $tracks] <= $narrow_pin} {
+            lappend chosen {*}$tracks
+        } else {
+            lappend chosen [lindex $tracks 0]
+        }
     }
     return $chosen
 }
