@@ -31,7 +31,7 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - high
      - A pass-0 pattern aborted after a completed line left the old record, and later passes added to it.
      - Started vector. A later pass whose bit is clear adds to zero and sets INCOMPLETE.
-     - bench ``test=abort``
+     - bench ``test=review``: a line completed, then pass 0 aborted at one position of the next line (group ``R3 restart``); ``test=abort``: passes that find their bit clear
    * - R4
      - medium
      - A ``pix_sop`` in the slot of beat 2047 was not an abort by the first wording, so a pattern could close on the next pattern's first beat.
@@ -46,7 +46,7 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - medium
      - Visits A, B (pass 0) and C (pass 1) at one position gave A+B+C by one sentence and B+C by another.
      - A pass-0 visit restarts the record, later passes add.
-     - bench ``test=abort`` (A, B, C case), ``test=saturation``
+     - bench ``test=review`` (A, B, C case, group ``R6 repeats``), ``test=saturation``
    * - R7
      - medium
      - A mask-window read during traffic either stole a mask read cycle or held ``ahb_hreadyout`` low for hundreds of cycles.
@@ -56,7 +56,7 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - medium
      - A mask disabled after a run kept its last weights in gated registers, so its sum depended on history.
      - A disabled mask loads zero weights before its registers are gated.
-     - bench ``test=random``: MASK_ENABLE 0xF, then 0x7 between runs
+     - bench ``test=review`` (group ``R8 disable``): MASK_ENABLE 0xF, then 0x7, 0x0 and 0xA between runs
    * - R9
      - high
      - With every fifth track reserved, some rails had their via stack on a reserved track and could not reach TopMetal1.
@@ -81,7 +81,7 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - high
      - Clearing ENABLE inside a pattern either left BUSY set for ever or let the next pattern's beats complete the old one.
      - Clearing ENABLE discards the open pattern and counts it as aborted. BUSY covers only closed patterns. After ENABLE is set only ``pix_sop`` opens a pattern.
-     - bench ``test=review``
+     - bench ``test=abort`` (group ``enable clear``): ENABLE cleared at beat 700 of a pattern and set at beat 900 of another
    * - S3
      - high
      - A stale started bit from an abandoned line let a later pass add an old record without INCOMPLETE.

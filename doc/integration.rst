@@ -96,32 +96,109 @@ away, which the minimum spacing of 0.21 um allows and the table does not.
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze. In run 03 the die is 2,797.2 x 1,398.6 um
-with its origin at (0, 0), and the core is 2,721.6 x 1,360.8 um from
-(33.6, 18.9). ``make views`` prints the size and the pins of the database it
-reads. Every signal pin is 0.20 um wide and 1.0 um deep and touches the die
-edge.
+The outline was fixed at RTL freeze (run 03) and is unchanged in the abstract of
+run 13. The die is 2,797.2 x 1,398.6 um with its origin at (0, 0), its lower left
+corner, and the core is 2,721.6 x 1,360.8 um from (33.6, 18.9). ``make views``
+prints the size and the pins of the database it reads.
 
-.. list-table:: Pins in run 03
+Every signal pin is 0.20 um wide and 1.0 um deep and touches the die edge. The
+positions below are pin centres, x along the bottom edge and y along the sides.
+Within a bus the bits run from bit 0 upward, left to right on the bottom edge and
+bottom to top on the sides.
+
+.. list-table:: Pins in the abstract of run 13
    :header-rows: 1
-   :widths: 12 12 36 40
+   :widths: 12 46 9 11 11 11
 
-   * - edge
-     - layer
+   * - edge, layer
      - ports
-     - position
-   * - bottom
-     - Metal2
-     - ``core_*``, ``pix_*``, ``res_*`` (187 pins)
-     - x from 1,175.04 to 1,621.44 um, 2.40 um pitch, in the order of ``pin_order``
-   * - left
-     - Metal3
-     - ``ahb_*`` (92 pins)
-     - y from 889.98 to 1,004.64 um, 1.26 um pitch
-   * - right
-     - Metal3
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18 pins)
-     - y from 936.60 to 958.02 um, 1.26 um pitch
+     - pins
+     - first (um)
+     - last (um)
+     - pitch (um)
+   * - bottom, Metal2
+     - ``pix_data[47:0]`` (lanes 0 to 3)
+     - 48
+     - 1,175.04
+     - 1,287.84
+     - 2.40
+   * - bottom, Metal2
+     - ``pix_valid``, ``pix_sop``, ``pix_tag[4:0]``, ``core_clk``, ``pix_tag[11:5]``
+     - 15
+     - 1,290.24
+     - 1,323.84
+     - 2.40
+   * - bottom, Metal2
+     - ``pix_data[95:48]`` (lanes 4 to 7)
+     - 48
+     - 1,326.24
+     - 1,439.04
+     - 2.40
+   * - bottom, Metal2
+     - ``core_rst_n``
+     - 1
+     - 1,441.44
+     -
+     -
+   * - bottom, Metal2
+     - ``res_valid``, ``res_beat[1:0]``, ``res_pos[7:0]``, ``res_data[63:0]``
+     - 75
+     - 1,443.84
+     - 1,621.44
+     - 2.40
+   * - left, Metal3
+     - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``
+     - 10
+     - 908.88
+     - 920.22
+     - 1.26
+   * - left, Metal3
+     - ``ahb_haddr[15:0]``
+     - 16
+     - 921.48
+     - 940.38
+     - 1.26
+   * - left, Metal3
+     - ``ahb_hwdata[31:0]``
+     - 32
+     - 941.64
+     - 980.70
+     - 1.26
+   * - left, Metal3
+     - ``ahb_hreadyout``, ``ahb_hresp``
+     - 2
+     - 981.96
+     - 983.22
+     - 1.26
+   * - left, Metal3
+     - ``ahb_hrdata[31:0]``
+     - 32
+     - 984.48
+     - 1,023.54
+     - 1.26
+   * - right, Metal3
+     - ``test_mode``, ``scan_en``
+     - 2
+     - 955.50
+     - 956.76
+     - 1.26
+   * - right, Metal3
+     - ``scan_in[7:0]``
+     - 8
+     - 958.02
+     - 966.84
+     - 1.26
+   * - right, Metal3
+     - ``scan_out[7:0]``
+     - 8
+     - 968.10
+     - 976.92
+     - 1.26
+
+The bottom edge holds 187 pins at one pitch with no gap between groups, in the
+order of ``pin_order``, with ``core_clk`` at x = 1,307.04 um. The side pins are
+centred in the band between the upper mask macros and the upper accumulator
+macros. The top edge has no pins.
 
 The block is placed in R0. Mirrored about the vertical axis the reserved
 Metal4 tracks would leave the chip's grid, since the die width is not a
@@ -131,14 +208,41 @@ and result pins would face away from the frame receiver.
 Supplies
 --------
 
-The supply pins are the TopMetal1 stripes of the block's power grid. There are
-27 VDD and 27 VSS stripes, each 4.0 um wide, running vertically from y = 18.68
-to 1,379.92 um. The nets alternate every 50.4 um, with the first VSS stripe at
-x = 51.6 um and the first VDD stripe at x = 102.0 um. The chip connects them
-from TopMetal2 with TopVia2.
+The supply pins are the TopMetal1 stripes of the block's power grid, 27 for VDD
+and 27 for VSS. Each stripe is 4.0 um wide and runs vertically over the whole
+core, from y = 18.68 to 1,379.92 um. VSS and VDD stripes alternate 50.4 um
+apart, so the stripes of one net are 100.8 um apart.
 
-The block's static IR drop is measured from its TopMetal1 pins, so the chip's
-own drop down to those pins adds to it.
+.. list-table:: Supply stripes in the abstract of run 13
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - net
+     - stripes
+     - first centre x (um)
+     - last centre x (um)
+     - pitch (um)
+   * - VSS
+     - 27
+     - 53.6
+     - 2,674.4
+     - 100.8
+   * - VDD
+     - 27
+     - 104.0
+     - 2,724.8
+     - 100.8
+
+The chip's grid meets them from TopMetal2 through TopVia2. TopMetal2 runs
+horizontally in the kit, so every chip strap that crosses the block between
+y = 18.68 and 1,379.92 um lands on all 54 stripes. Every stripe must be
+connected, with crossings spread along its length.
+
+Sign-off measured the block's static IR drop with every stripe held at the
+ideal supply over its whole length (run 13: 2.43 mV on VDD and 2.36 mV on VSS,
+0.20%). The chip's drop down to the stripes, and along them between its
+crossings, adds to that figure, so the 3% of the specification is shared
+between the chip and the block.
 
 Routing over the block
 ----------------------
@@ -162,11 +266,11 @@ On Metal4 and Metal5 every fifth track is left to the chip. The tracks follow
    * - Metal4
      - vertical
      - 0.48 um
-     - x = 2.4 k um, outside the macros only. Over a macro Metal4 is the macro's
+     - x = 2.40 k um (k = 0 to 1,165), outside the macros only. Over a macro Metal4 is the macro's
    * - Metal5
      - horizontal
      - 0.42 um
-     - y = 2.1 k um, over the whole block
+     - y = 2.10 k um (k = 0 to 666), over the whole block
 
 The chip routes on a reserved track at the layer's default width of 0.20 um,
 centred on the track. To use them, the block's origin must lie on the chip's
@@ -186,8 +290,8 @@ nothing else over the block:
 The flow keeps the reserved tracks free with obstructions of its own. They are
 left out of the LEF.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -196,21 +300,80 @@ Clocks and resets
    * - port
      - expectation
    * - ``core_clk``
-     - 105 MHz (9.523 ns). It must run while ``core_rst_n`` is low.
+     - 105 MHz (9.523 ns) in functional use, 25 MHz in shift. It must run while ``core_rst_n`` is low.
    * - ``ahb_hclk``
-     - 50 MHz (20 ns), asynchronous to ``core_clk``.
-   * - ``core_rst_n``
-     - Active low, asserted and released at any time, with no relation to ``core_clk``. It is synchronised inside the block by two stages. It must stay low for at least 32 ``core_clk`` cycles (305 ns).
-   * - ``ahb_hresetn``
-     - Active low, asserted asynchronously and released synchronously to ``ahb_hclk``, as AMBA defines it. It must stay low for at least four ``ahb_hclk`` cycles.
-   * - ``test_mode``
-     - Tied low in functional use. High only on the tester, where it bypasses the core reset synchroniser and holds every clock gate open.
-   * - ``scan_en``, ``scan_in``
-     - Held low in functional use. ``scan_out`` is not read then.
+     - 50 MHz (20 ns), asynchronous to ``core_clk``, in functional use. 25 MHz in shift, from the same source as ``core_clk``.
 
-Each reset can be asserted alone. The behaviour of the block at each reset is
-given in *Garwolin-VDI interface*, section Resets. In shift mode both clock pins are
-driven at 25 MHz by the tester from one source.
+Both clock trees are built inside the block, and the chip delivers each clock
+to its pin only. The eight SRAM clock pins hang on an early branch of
+``core_clk`` that reaches them ahead of the registers, to cover the macros'
+input hold (*Garwolin-VDI plan*, section Clock and power). In shift mode the
+SDC takes the two clock pins as one synchronous pair, in phase at the pins, so
+the tester must drive them from one source with matched delays.
+
+The clock check (``checks/clocks``) measures the insertion from each clock pin
+to the clock pins of the registers, 3,597 on ``core_clk`` and 104 on
+``ahb_hclk``, gated branches included. It reads the SDC of each mode and the
+flow's extraction of the routed wires, and gave the same figures in func and
+shift mode, so they are given once. The SRAM lead is the time by which each
+macro's ``A_CLK`` arrives before the ``core_clk`` register mean. The last
+column is the mean arrival that the port budgets count from. The SDC computes
+it in the views run, on sign-off's extraction and without the clock port's
+driving cell, so it differs from the register mean of the clock check.
+
+.. list-table:: Clock insertion in run 13
+   :header-rows: 1
+   :widths: 12 26 18 24 20
+
+   * - corner
+     - ``core_clk`` registers, min / mean / max (ns)
+     - SRAM lead (ns)
+     - ``ahb_hclk`` registers, min / mean / max (ns)
+     - views' mean arrival, ``core_clk`` / ``ahb_hclk`` (ns)
+   * - slow
+     - 2.005 / 2.249 / 2.964
+     - 0.915 to 1.157
+     - 0.456 / 0.461 / 0.464
+     - 2.038 / 0.360
+   * - typical
+     - 1.307 / 1.472 / 1.938
+     - 0.610 to 0.767
+     - 0.294 / 0.299 / 0.302
+     - 1.330 / 0.237
+   * - fast
+     - 0.913 / 1.039 / 1.401
+     - 0.441 to 0.552
+     - 0.203 / 0.208 / 0.210
+     - 0.941 / 0.170
+
+The lead at the slow corner lies in the plan's window of 0.9 to 1.2 ns.
+
+Resets
+------
+
+Each reset can be asserted alone, and neither port accepts a transfer while the
+logic behind it is in reset. What each reset does, and the derivation of its
+minimum length, is given in *Garwolin-VDI interface*, section Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - reset
+     - minimum low time
+     - clears
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles (305 ns), with ``core_clk`` running
+     - The core pipeline, any open pattern and any result in progress, CTRL, STATUS, LINE, MASK_ENABLE, the counters and the started bits. A pending AHB access ends with ERROR. The mask SRAMs and the accumulator records keep their contents.
+   * - ``ahb_hresetn``
+     - 4 ``ahb_hclk`` cycles
+     - The AHB slave, which returns to idle with ``ahb_hreadyout`` high. The core registers are kept, and an access that the core had already taken completes there.
+
+``core_rst_n`` may be asserted and released at any time, with no relation to
+``core_clk``. It passes a two-stage synchroniser, so its effects appear two
+``core_clk`` cycles after the pin changes. ``ahb_hresetn`` is asserted
+asynchronously and released synchronously to ``ahb_hclk``, as AMBA defines it,
+and resets the AHB slave's flops directly.
 
 Port budgets
 ------------
@@ -218,9 +381,9 @@ Port budgets
 Each budget is measured from the block's mean clock arrival, which is the
 mean latency of the clock at the block's registers. The SDC gives it by taking
 the register nearest the mean as the reference pin of every input and output
-delay. The summary of a views run prints the mean arrival of both clocks at
-each corner. The chip must deliver its side of each path within the budget,
-counted from the clock edge as it arrives at that mean.
+delay. The views' figure for each corner is in the table of section Clocks.
+The chip must deliver its side of each path within the budget, counted from
+the clock edge as it arrives at that mean.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +425,11 @@ arrives at the block's pin, and the output delay is the time that the chip
 needs after the block's pin before its next clock edge. The minimum of 0.0 ns
 means that the chip may change an input right at the clock edge.
 
-``core_rst_n``, and ``ahb_hresetn`` where it enters the core side's reset
-synchroniser, have no hold check and a bound of 9.5 ns on their delay from
-the pin. The timing model still gives them arcs to ``core_clk`` (on
-``ahb_hresetn`` a hold arc as well), so the chip's constraints must bound
-them and cut their hold toward ``core_clk`` as the block's SDC does.
+``core_rst_n`` has no hold check and a bound of 9.5 ns on its delay from the
+pin. The timing model still gives it a setup arc to ``core_clk``, so the chip's
+constraints must bound it and cut its hold as the block's SDC does.
+``ahb_hresetn`` is timed as an AHB input, with setup and hold arcs to
+``ahb_hclk``.
 
 The timing model is written in functional mode. ``test_mode``, ``scan_en`` and
 ``scan_in`` are held by case analysis there and have no arcs. Shift mode is
@@ -274,37 +437,179 @@ timed at the chip from the netlist, the SPEF and ``sdc/shift.sdc``. The model
 also lists VDD and VSS as plain input pins with no arcs, as OpenROAD writes
 them.
 
-Checks on run 03
-----------------
+Sign-off of run 13 met every budget. The table gives the worst slack of each
+group against its budget, setup at the slow corner and hold at the fast
+corner, in the mode named. For ``ahb_hresetn`` the checks are recovery and
+removal.
 
-The views were tried on the database of run 03 after the clock tree
-(``4_cts.odb``), before routing, with the wires estimated from placement. This
-trial writes no SPEF or GDS, and its timing figures will change with routing.
+.. list-table:: Port timing in the sign-off of run 13
+   :header-rows: 1
+   :widths: 24 10 33 33
+
+   * - ports
+     - mode
+     - worst setup slack, slow (ns)
+     - worst hold slack, fast (ns)
+   * - pixel inputs
+     - func
+     - 1.542 (``pix_sop`` at the E1 clock gate)
+     - 0.222 (``pix_sop``)
+   * - result outputs
+     - func
+     - 3.059 (``res_data[17]``)
+     - 0.140 (``res_data[42]``)
+   * - AHB inputs
+     - func
+     - 8.679 (``ahb_htrans[1]``)
+     - 0.145 (``ahb_haddr[4]``)
+   * - ``ahb_hresetn``
+     - func
+     - 8.232
+     - 0.348
+   * - AHB outputs
+     - func
+     - 9.631 (``ahb_hrdata[0]``)
+     - 0.153 (``ahb_hrdata[25]``)
+   * - ``scan_in``
+     - shift
+     - 18.518 (``scan_in[7]``)
+     - 0.123 (``scan_in[5]``)
+   * - ``scan_out``
+     - shift
+     - 20.471 (``scan_out[7]``)
+     - 0.343 (``scan_out[0]``)
+   * - ``core_rst_n`` (9.5 ns bound)
+     - func, shift
+     - 6.491 in func, 0.811 in shift
+     -
+
+In shift mode ``test_mode`` is high and ``core_rst_n`` reaches the core's
+synchronous reset logic without the synchroniser. That path is the tightest of
+the block, so on the tester ``core_rst_n`` should change at least 9.5 ns before
+the ``core_clk`` edge that is to sample it.
+
+AHB address map
+---------------
+
+The slave decodes ``ahb_haddr[15:0]``, so the chip's decoder gives the block a
+64 KB window and asserts ``ahb_hsel`` for that window alone. The registers sit
+at the bottom of the window and the mask window fills its upper half. Other
+addresses, sizes other than 32 bits and unaligned addresses get a two-cycle
+ERROR. Every served access has wait states while it crosses into the core
+domain. The address map, the registers and the access rules are given in
+*Garwolin-VDI interface*, section AHB-Lite slave.
+
+Scan chains
+-----------
+
+Every flop of the block is a scan flop (3,700 ``sg13g2_sdfrbpq_1`` and
+``sg13g2_sdfrbpq_2``). ``flow/hooks/scan_replace.tcl`` turns each flop into its
+scan twin ahead of the power grid, and ``flow/hooks/scan_stitch.tcl`` stitches
+them into eight chains after placement. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``. The core flops are cut into one region a chain by recursive
+bisection of the placement, and each region is walked in bands starting from
+the end nearest its ``scan_in`` pin. No chain ends on a synchroniser's first
+stage, so no ``scan_out`` reads one.
+
+The stitch writes the order of every chain to a chain file, which the views carry as
+``scan_chains.tsv``. The
+lengths below come from that file as written at the placement of run 08's flow.
+The ECO of run 12 and the fillers of run 13 kept them, and the scan shift check
+traced the same order from the final database of run 12.
+
+.. list-table:: Scan chains of run 08, kept in run 13
+   :header-rows: 1
+   :widths: 10 30 12 48
+
+   * - chain
+     - ports
+     - length
+     - flops
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 463
+     - ``core_clk``
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 463
+     - ``core_clk``
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 463
+     - ``core_clk``
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 463
+     - ``core_clk``
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 462
+     - ``core_clk``
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 462
+     - ``core_clk``
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 462
+     - ``core_clk``
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 462
+     - 103 ``ahb_hclk``, the lockup latch, then 359 ``core_clk``
+
+The chains differ by one flop, well inside the 10% of the specification.
+Chain 7 takes every ``ahb_hclk`` flop first, and its core flops come from the
+region on the side of the ``ahb_hclk`` flops. After the last ``ahb_hclk`` flop
+(``u_ahb_slave/host_address[0]``) the chain passes the lockup latch
+``scan_lockup_latch`` (``sg13g2_dllrq_1``), which is placed beside that flop,
+takes its clock net on ``GATE_N`` and has its reset tied high. The latch
+is open while ``ahb_hclk`` is low, so it holds the last ``ahb_hclk`` bit through
+the high phase. The first core flop of the chain then takes that bit at the
+next ``core_clk`` edge, although ``core_clk`` reaches its registers later than
+``ahb_hclk`` (section Clocks).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 18 30 52
 
-   * - figure
-     - slow
-     - typical
-     - fast
-   * - mean clock arrival, ``core_clk`` (ns)
-     - 2.186
-     - 1.490
-     - 1.101
-   * - mean clock arrival, ``ahb_hclk`` (ns)
-     - 0.356
-     - 0.242
-     - 0.172
-   * - ports and arcs in the model
-     - 299, 452
-     - 299, 452
-     - 299, 452
+   * - port
+     - functional use
+     - scan test
+   * - ``test_mode``
+     - tied low
+     - High throughout. Bypasses the core reset synchroniser and holds all 60 clock gates open through their test enable.
+   * - ``scan_en``
+     - held low
+     - High to shift, low to capture. Drives the scan enable of every scan flop and of no clock gate.
+   * - ``scan_in[7:0]``
+     - held low
+     - chain inputs
+   * - ``scan_out[7:0]``
+     - not read
+     - chain outputs, driven by the last flop of each chain through a buffer
 
-- The LEF check passed: 187 pins on the bottom edge, 92 on the left and 18 on the right, the supply stripes on TopMetal1, no TopMetal2 shape and every reserved track open. 4,441 reserved-track obstructions of the flow were left out.
-- The Liberty check passed on all three views. ``ahb_htrans[0]`` reaches no cell and has no arc, since a transfer is taken on ``ahb_htrans[1]`` alone.
-- The corner comparison passed. The highest ratio of fast to slow was 0.56, on the clock tree path of ``core_clk``. A fast model written with both corners loaded was rejected, with clock-to-output up to 1.08 times the slow view's.
+``ahb_hresetn`` must be held high while the chains shift, because it resets
+37 of the ``ahb_hclk`` flops of chain 7 asynchronously. The core flops have
+their reset pins tied off, since the core is reset synchronously. The scan
+shift check holds ``core_rst_n`` and ``ahb_hresetn`` high with ``test_mode``
+and ``scan_en`` high, and drives both clocks at 25 MHz from one source.
+
+The order can be read from ``scan_chains.tsv`` of the views, or traced from the
+netlist from each ``scan_out`` back to its ``scan_in`` by
+``checks/scan_shift/trace_chains.py``.
+
+Checks on the views of run 13
+-----------------------------
+
+The views of run 13 were written into ``build/views_fix`` from
+``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb``, with sign-off's
+extraction of each corner mapped to the database's names. The run ended in
+``VIEWS PASS``.
+
+- The LEF check passed: 187 pins on the bottom edge, 92 on the left and 18 on the right, 27 VDD and 27 VSS stripes on TopMetal1, no TopMetal2 shape, all 435 Metal4 and Metal5 straps at their drawn width, and every reserved track open (Metal4 1,166 of 1,166, Metal5 667 of 667). The 4,441 reserved-track obstructions of the flow were left out.
+- The Liberty check passed on all three views, each with 299 pins and 450 arcs (304 from ``core_clk``, 146 from ``ahb_hclk``). ``ahb_htrans[0]`` reaches no cell and has no arc, since a transfer is taken on ``ahb_htrans[1]`` alone.
+- The corner comparison passed. The highest ratio of fast to slow was 0.47, on the clock tree path of ``ahb_hclk``.
 
 Integration trial
 -----------------
@@ -369,10 +674,8 @@ undamaged views, and passes only when the trial fails for that damage.
    * - ``tests/cases/integration_moved_pin.sh``
      - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
 
-We ran the trial on views written from
-``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb`` of run 13 into
-``build/views_fix``, with sign-off's extraction of each corner mapped to the
-database's names. The trial ended in ``INTEGRATION PASS``.
+We ran the trial on the views of run 13 in ``build/views_fix`` (section
+Checks on the views of run 13). It ended in ``INTEGRATION PASS``.
 
 .. list-table:: Integration trial on the views of run 13
    :header-rows: 1
@@ -398,19 +701,16 @@ database's names. The trial ended in ``INTEGRATION PASS``.
      - no shape in the abstract or the GDS
    * - pixel setup, slow
      - pass
-     - worst slack 2.075 ns (``pix_sop``), mean arrival 2.038 ns
+     - worst slack 2.075 ns (``pix_sop``)
    * - result setup, slow
      - pass
      - worst slack 3.070 ns (``res_data[17]``)
    * - pixel hold, fast
      - pass
-     - worst slack 0.270 ns (``pix_sop``), mean arrival 0.941 ns
+     - worst slack 0.270 ns (``pix_sop``)
    * - result hold, fast
      - pass
      - worst slack 0.167 ns (``res_data[42]``)
-
-The LEF check of the same views run found all 435 Metal4 and Metal5 straps at
-their drawn width of 1.40 um and the same open tracks as the trial.
 
 Both damage cases were rejected for their own fault. The swapped pins gave a
 crossing of ``pix_data[40]`` and ``pix_data[41]`` and two pins 2.400 um from
@@ -426,7 +726,24 @@ What the chip must keep
 - The block is placed in R0 against the frame receiver, with its origin on the chip's Metal4 and Metal5 track grid.
 - The pins, their order and the die are used as delivered. The bottom-edge order is the one in ``pin_order``.
 - The chip routes over the block only on TopMetal2 and on the reserved tracks, at 0.20 um.
-- The supplies are connected from TopMetal2 to the TopMetal1 stripes, with TopMetal2 spacing that meets TM2.bR.
+- Every TopMetal1 supply stripe is connected from TopMetal2, with TopMetal2 spacing that meets TM2.bR, and the IR drop limit is shared with the block.
 - ``test_mode`` is tied low and ``scan_en`` and ``scan_in`` are held low in functional use.
+- In scan test both clock pins are driven from one source, and ``ahb_hresetn`` is held high while the chains shift.
 - The resets meet the minimum lengths above, and the clocks and port budgets are met as given.
 - All views come from one ``make views`` run on one database.
+
+What was not run
+----------------
+
+These notes rest on the following estimates and gaps:
+
+- The views come from a database that is not signed off. Sign-off of run 13 ended in ``SIGNOFF OPEN``: one SRAM data input (``u_mask0`` ``A_DIN[15]``) misses its slew limit (0.675 ns against 0.595 ns at slow), and our measurement of the clock trunk rule finds 937 shapes below Metal4.
+- Run 13 is run 08's routed database after the ECO of run 12 and the fillers of run 13. No clean ``make signoff`` has yet reached the views, since run 15, from a clean clone, stopped in detailed routing.
+- The kit's extraction rules are nominal only, so the SPEF of the slow and fast corners scales the capacitance of one nominal extraction (section Views). Every slow and fast figure here rests on that estimate. The clock check reads the flow's extraction and not sign-off's.
+- IR drop is static, with every TopMetal1 stripe held at the ideal supply. No dynamic drop was computed.
+- The power of run 13 (40.3 mW) comes from activity without cell delays, which leaves out glitch power.
+- DRC and LVS treat the SRAM macros as black boxes, and DRC density was not checked.
+- Equivalence was proven with ``scan_en`` low only, without comparing ``scan_out``, and 25 of its 13,481 compare points rest on 20,000 random cycles. The crossing check did not search shift mode and checks structure only.
+- The timing model covers functional mode only. The integration trial times the pixel and result ports alone, against a row of pins that stands in for the frame receiver.
+- The scan shift check ran on the netlist of run 12 in a functional simulation, without the cells' timing. Capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and no test patterns were generated.
+- The four-state reset check and the floorplan and scan target check ran on run 12, whose netlist and placement run 13 keeps apart from its fillers.

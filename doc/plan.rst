@@ -259,7 +259,7 @@ of the pins did not converge (run 10), so a scripted ECO on the routed database
 Test
 ----
 
-Full scan in eight chains balanced within 10%, on ``sg13g2_sdfrbp`` flops, stitched by
+Full scan in eight chains balanced within 10%, on ``sg13g2_sdfrbpq_1`` and ``_2`` flops, stitched by
 our own script by location. The hclk flops start chain 7, which continues into core
 flops behind a ``sg13g2_dllrq_1`` lockup latch. No chain ends on a synchroniser's first
 stage. ``test_mode`` bypasses the core reset synchroniser and holds the clock gates

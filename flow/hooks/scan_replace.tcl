@@ -1,8 +1,8 @@
 # SCAN FLOPS
 # Every flop becomes its scan twin here, ahead of the power grid, because
-# scan_replace fails on this kit once the grid exists. Clock gates and the
-# lockup latch are instances of the RTL and stay as they are. The chains are
-# stitched after placement.
+# scan_replace fails on this kit once the grid exists. Clock gates are
+# instances of the RTL and stay as they are. The chains and their lockup latch
+# are made by the stitching after placement.
 set_dft_config -max_chains 8 -clock_mixing clock_mix
 scan_replace
 

@@ -27,7 +27,7 @@ if [ ! -f "$database" ]; then
 fi
 # The folder may also hold a trial database, so only the views are cleared.
 rm -rf "$out/work" "$out/lib" "$out/spef" "$out/sdc" "$out/rules"
-rm -f "$out"/garwolin_vdi.{lef,gds,v} "$out/garwolin_vdi_power.v" "$out/pin_order" "$out/summary.txt"
+rm -f "$out"/garwolin_vdi.{lef,gds,v} "$out/garwolin_vdi_power.v" "$out/pin_order" "$out/scan_chains.tsv" "$out/summary.txt"
 mkdir -p "$out/work" "$out/lib" "$out/spef" "$out/sdc" "$out/rules"
 summary=$out/summary.txt
 echo "database $database" >"$summary"
@@ -93,6 +93,12 @@ done <<<"$corners"
 cp flow/constraints/func.sdc flow/constraints/shift.sdc "$out/sdc/"
 cp doc/pin_order "$out/pin_order"
 cp rules/*.tcl "$out/rules/"
+chains=${VIEWS_SCAN_CHAINS:-build/scan/chains.tsv}
+if [ -f "$chains" ]; then
+    cp "$chains" "$out/scan_chains.tsv"
+elif [ "$trial" != 1 ]; then
+    fail "$chains not found"
+fi
 gds=${database%.odb}.gds
 if [ "$trial" = 1 ]; then
     echo "gds: none before routing" | tee -a "$summary"
