@@ -14,3 +14,6 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 11,11_eco_two_rounds.rst,ECO of run 08 (two rounds) and sign-off,0.717,,-0.004,-0.004,0,33585,,54.4,2721.6x1360.8,SIGNOFF FAIL: hold 1 endpoint; slew 18 pins; load 4 pins; patches dropped (min area); NW.b 356; LVS clean; mfg: trunks 851 padding 0 tracks 0
 12,12_eco_three_rounds.rst,ECO of run 08 (three rounds) and sign-off,0.811,,0.051,0,0,490,36220,54.4,2721.6x1360.8,SIGNOFF FAIL: slew 1 SRAM pin; DRC NW.b 357 pSD.b 133 (empty padding sites); LVS clean; mfg: trunks 937 padding 0 tracks 0
 13,13_fillers.rst,fillers of run 12 placed again and sign-off,0.811,,0.051,0,0,0,36220,54.4,2721.6x1360.8,SIGNOFF OPEN: 28 passed; slew 1 SRAM pin pending; DRC and LVS clean; mfg: trunks 937 padding 0 tracks 0
+14,14_sram_hold.rst,SRAM hold script against sign-off (runs 04 and 13),,,,,,,,,2721.6x1360.8,script read the kit's cell Liberty; removed
+15,15_route_stopped_guides.rst,detailed route (DRT-0229),,,,,,,,,2721.6x1360.8,clean make signoff of bff9fe0; 10 trunks with cut guides unconnected
+16,16_trunk_columns.rst,probes at first route and trunk reroute,,,,,,,,,2721.6x1360.8,mfg trunks at first route: 1761 run 08; 1589 one free track; 1348 every track free
