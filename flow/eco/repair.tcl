@@ -100,6 +100,12 @@ global_route -start_incremental
 source flow/eco/sram_inputs.tcl
 sram_inputs::repair 0.5952 20
 
+# CLOCK PINS
+# 0.18 ns at slow keeps a clock pin below 150 ps at typical (run 17: a pin at
+# 150.75 ps behind a buf_4 of the tree stage).
+source flow/eco/clock_pins.tcl
+clock_pins::repair 0.18
+
 # Nets that the ECO changes carry no parasitics until the end: any estimate
 # beside the read extraction stops repair (EST-0104). Repair sizes buffers
 # along its own Steiner trees, and the margins cover the routed detours.
@@ -125,7 +131,12 @@ sta::redirect_file_end
 zone_buffers::repair $violators
 
 # SLEW, LOAD AND HOLD
+# Repair's wire repeaters on the long nets of this stage were sg13g2_buf_1,
+# which the next round found over the SRAM slew limit and the load limit on
+# the routed wire (run 17). Repeaters start at sg13g2_buf_4 here.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 30 -cap_margin 30
+unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 # LEGALISATION
