@@ -246,14 +246,16 @@ accumulator macros, and the clock tree builder puts some leaf buffers there too.
 between those cells and the macro pins go round the 785 um wide macro, which the flow's
 repair cannot see, since it judges a net by its Steiner tree. Placement regions in front
 of the pins did not converge (run 10), so a scripted ECO on the routed database
-(``make eco``, two rounds) mends what routing shows:
+(``make eco``, three rounds) mends what routing shows:
 
 - It times the database with sign-off's own extraction, one SPEF a corner, since the kit's via resistances move hold by up to 0.3 ns against the flow's extraction.
 - A leaf buffer across a macro from its flops moves to them, or a second buffer is placed among the flops across.
 - Each accumulator pin whose net runs round the macro gets a buffer in front of the pin.
 - Each net that breaks a slew, load or fanout limit gets a buffer per zone (the central band, or one strip between two macros) away from its driver, and a strong buffer at the driver.
-- Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised.
-- The changed nets and every clock trunk are routed again, the trunks at the default rule.
+- Every SRAM input and every register clock pin is read on sign-off's extraction before anything changes. A buffer or inverter that drives an SRAM input within 20% of its slew limit, or a register clock pin above 0.18 ns at slow, is sized up.
+- Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised. Its wire repeaters start at ``sg13g2_buf_4``, because the ``sg13g2_buf_1`` repeaters of a round were judged only on their Steiner trees and broke the SRAM slew and load limits on the routed wire (run 17).
+- Tree cells that the round adds or moves get trunk pin columns, as at the tree stage.
+- The changed nets are routed again, and in the first round every clock trunk too, at the default rule with its guides below Metal4 cut to the pins.
 - Antenna repair runs in a session of its own, with one-site fillers holding every padding site, which are taken out afterwards.
 
 Test
