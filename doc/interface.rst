@@ -258,6 +258,10 @@ served access crosses into the core domain, so the data phase has wait states
 (``ahb_hreadyout`` low) until the core has answered, typically 4 to 6 ``ahb_hclk``
 cycles. IDLE and BUSY transfers get a zero-wait OKAY.
 
+``ahb_hrdata`` holds its value through wait states and between transfers. It changes
+only in the last cycle of an OKAY data phase or the first cycle of an ERROR response,
+and ``ahb_hresetn`` clears it.
+
 .. list-table:: Address map
    :header-rows: 1
    :widths: 20 80
@@ -417,3 +421,8 @@ Test mode
 With ``test_mode`` high the core reset synchroniser is bypassed and every clock gate is
 held open. ``scan_en`` selects shift in the scan flops that the flow inserts. Both
 clocks are driven at 25 MHz from the tester in shift mode.
+
+Because every gated register loads in every cycle, a pattern streamed with ``test_mode``
+high also sums whatever its idle cycles carry, and its record is not defined. The mask
+and intensity paths still load in the same cycles, so when mask ``m`` has the same
+weight ``w_m`` at every pixel, its sum is ``w_m`` times ``I``.

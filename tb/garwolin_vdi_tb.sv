@@ -234,6 +234,7 @@ module garwolin_vdi_tb;
     bit sop;
     bit [11:0] tag;
     bit due;
+    bit ratios;
     int mode;
     logic [31:0] seed;
     int beats;
@@ -256,6 +257,7 @@ module garwolin_vdi_tb;
   typedef struct {
     longint close_edge;
     int index;
+    bit ratios;
   } close_t;
 
   close_t close_queue[$];
@@ -316,7 +318,7 @@ module garwolin_vdi_tb;
     if (pattern_beat == 2047 && (probe_left > 0 || probe_ids.size() > 0))
       any_close_time.push_back($realtime - 0.5 + period_ns);
     if (segment.due && pattern_beat == 2047) begin
-      close_queue.push_back('{close_edge: core_cycle + 1, index: result_index});
+      close_queue.push_back('{close_edge: core_cycle + 1, index: result_index, ratios: segment.ratios});
       close_time[result_index] = $realtime - 0.5 + period_ns;
       result_index++;
     end
@@ -395,6 +397,28 @@ module garwolin_vdi_tb;
     return result_mem[index][64 * beat +: 64];
   endfunction
 
+  // RATIO CHECK
+  // A pattern streamed with test_mode high also sums its idle cycles, so its record has no
+  // expected value. Under a constant mask fill each mask sum must still be its weight times I.
+  bit constant_known;
+  logic [15:0] constant_entry;
+  logic [255:0] ratio_record;
+
+  function automatic void check_ratios(input int index, input logic [255:0] record);
+    longint intensity;
+    longint sum;
+    longint weight;
+    intensity = longint'(record[179:144]);
+    check(record[255:252] == 4'd0, $sformatf("result %0d: flags %01h set", index, record[255:252]));
+    check(intensity > 0, $sformatf("result %0d: intensity is zero", index));
+    for (int m = 0; m < 4; m++) begin
+      sum = longint'({{28{record[36 * m + 35]}}, record[36 * m +: 36]});
+      weight = longint'($signed(constant_entry[4 * m +: 4]));
+      check(sum == weight * intensity, $sformatf("result %0d: mask %0d sum %0d is not %0d times the intensity %0d",
+                                                 index, m, sum, weight, intensity));
+    end
+  endfunction
+
   function automatic void core_sample();
     longint edge_number;
     bit in_grace;
@@ -447,10 +471,15 @@ module garwolin_vdi_tb;
       checks++;
       group_checks++;
       if (res_beat !== 2'(result_beat) || res_pos !== result_mem[result_current.index][263:256]
-          || res_data !== expected_word(result_current.index, result_beat))
+          || !result_current.ratios && res_data !== expected_word(result_current.index, result_beat))
         fail($sformatf("result %0d beat %0d: got beat %0d position %0d data %016h, expected position %0d data %016h",
                        result_current.index, result_beat, res_beat, res_pos, res_data,
                        result_mem[result_current.index][263:256], expected_word(result_current.index, result_beat)));
+      if (result_current.ratios) begin
+        ratio_record[64 * result_beat +: 64] = res_data;
+        if (result_beat == 3)
+          check_ratios(result_current.index, ratio_record);
+      end
       if (result_beat == 3) begin
         latency = int'(edge_number - result_current.close_edge);
         beat3_time[result_current.index] = $realtime + 0.2;
@@ -493,6 +522,8 @@ module garwolin_vdi_tb;
   int next_id;
   real ahb_reset_until;
   bit ghost;
+  bit hrdata_known;
+  logic [31:0] hrdata_last;
 
   logic [1:0] xfer_resp [int];
   logic [31:0] xfer_data [int];
@@ -558,16 +589,35 @@ module garwolin_vdi_tb;
 
   function automatic void ahb_sample();
     bit to_dut;
+    bit ending;
+    string when;
     ahb_taken = 1'b0;
     if (!ahb_hresetn) begin
       if (checking)
         check(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0, "hreadyout low or hresp high while ahb_hresetn is low");
+      hrdata_known = 1'b0;
       return;
     end
     if (!checking)
       return;
+    to_dut = data_valid && !data_phase.deselect && data_phase.trans[1];
+
+    // Read data holds except in the last cycle of OKAY or the first cycle of ERROR
+    ending = to_dut && (ahb_hreadyout ? !ahb_hresp : ahb_hresp && !error_first);
+    if (hrdata_known && !ending) begin
+      checks++;
+      group_checks++;
+      if (ahb_hrdata !== hrdata_last) begin
+        when = "between transfers";
+        if (to_dut)
+          when = "in a wait state";
+        fail($sformatf("ahb_hrdata moved from %08h to %08h %s", hrdata_last, ahb_hrdata, when));
+      end
+    end
+    hrdata_known = 1'b1;
+    hrdata_last = ahb_hrdata;
+
     if (data_valid) begin
-      to_dut = !data_phase.deselect && data_phase.trans[1];
       if (to_dut) begin
         if (!ahb_hreadyout) begin
           if (ahb_hresp) begin
@@ -997,12 +1047,18 @@ module garwolin_vdi_tb;
           end
           item.expected = b;
           item.mask = op == OP_WRITE ? 0 : d;
+          if (op == OP_WRITE && a[15])
+            constant_known = 1'b0;
           last_id = ahb_push(item);
           // Transfers that the slave must not serve go back to back with the next command's transfer.
           if (item.trans[1] && !item.deselect)
             ahb_wait(last_id);
         end
         OP_MASK_LOAD, OP_MASK_CHECK: begin
+          if (op == OP_MASK_LOAD) begin
+            constant_known = a[14:13] == 2'(FULL_SCALE) && a[12:0] == 0 && c == 8192 && b[15:0] == b[31:16];
+            constant_entry = b[15:0];
+          end
           for (int word = int'(a[12:0]); word < int'(a[12:0]) + int'(c); word += (op == OP_MASK_CHECK && d[31:16] > 1 ? int'(d[31:16]) : 1)) begin
             item = transfer(op == OP_MASK_LOAD, MASK_BASE + 16'(4 * word), mask_word(b, word, int'(a[14:13])));
             item.response = d[1:0];
@@ -1016,6 +1072,9 @@ module garwolin_vdi_tb;
           piece.tag = a[11:0];
           piece.sop = a[12];
           piece.due = a[13];
+          piece.ratios = a[16];
+          if (piece.ratios && !constant_known)
+            fail("a result judged by its ratios needs a constant mask fill");
           piece.mode = int'(a[15:14]);
           piece.seed = b;
           piece.beats = int'(c[15:0]);
@@ -1054,9 +1113,18 @@ module garwolin_vdi_tb;
           ahb_reset_start(int'(b));
           settle_after_reset();
         end
-        OP_SWEEP: sweep(int'(a[3:0]), int'(a[7:4]), b, int'(c), int'(d));
-        OP_RESET_STREAM: reset_stream(b, c, int'(d));
-        OP_RESET_QUEUE: reset_queue(b, int'(c), int'(d));
+        OP_SWEEP: begin
+          constant_known = 1'b0;
+          sweep(int'(a[3:0]), int'(a[7:4]), b, int'(c), int'(d));
+        end
+        OP_RESET_STREAM: begin
+          constant_known = 1'b0;
+          reset_stream(b, c, int'(d));
+        end
+        OP_RESET_QUEUE: begin
+          constant_known = 1'b0;
+          reset_queue(b, int'(c), int'(d));
+        end
         OP_WATCHDOG: watchdog_ns = real'(a) * 1.0e3;
         OP_GROUP: begin
           end_group();
@@ -1135,6 +1203,8 @@ module garwolin_vdi_tb;
     ahb_taken = 1'b0;
     next_id = 1;
     ghost = 1'b0;
+    hrdata_known = 1'b0;
+    constant_known = 1'b0;
     sop_count = 0;
     first_sop_cycle = 0;
     last_sop_cycle = 0;

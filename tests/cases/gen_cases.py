@@ -124,8 +124,10 @@ class Script:
         self.write(LINE, passes << 16 | (length & 0x1FF))
 
     # PIXEL STREAM
-    def pix(self, beats=vdi.BEATS, tag=None, seed=None, mode=RANDOM, gap=0, repeat=1, sop=True, modelled=None, checked=True):
-        """Queue a segment of beats. modelled stops the model early, for a register write that lands mid-segment."""
+    def pix(self, beats=vdi.BEATS, tag=None, seed=None, mode=RANDOM, gap=0, repeat=1, sop=True, modelled=None, checked=True,
+            ratios=False):
+        """Queue a segment of beats. modelled stops the model early, for a register write that lands mid-segment.
+        ratios judges the result by the ratio of its mask sums to I, for a pattern streamed in test mode."""
         seed = seed if seed is not None else self.rng.getrandbits(32) | 1
         self.streaming = True
         due = None
@@ -140,7 +142,9 @@ class Script:
         due = due and checked
         if not 0 < beats <= 0xFFFF or gap > 0xFFFF:
             raise ValueError(f"{self.name}: a segment holds 1 to 65535 beats and a gap below 65536 cycles")
-        flags = (tag or 0) | sop << 12 | due << 13 | mode << 14
+        if ratios and (self.mask_mode != FULL_SCALE or self.mask_seed & 0xFFFF != self.mask_seed >> 16):
+            raise ValueError(f"{self.name}: a result judged by its ratios needs a constant mask fill")
+        flags = (tag or 0) | sop << 12 | due << 13 | mode << 14 | (ratios and due) << 16
         self.op(OP_PIX, flags, seed, beats | gap << 16, repeat)
 
     def pattern(self, position, passes, **options):
@@ -306,6 +310,18 @@ def saturation():
     script.pattern(2, 2, mode=FULL_SCALE)
     script.pattern(0, 1, mode=FULL_SCALE, repeat=1030)
     script.pattern(0, 2, mode=FULL_SCALE)
+    script.drain()
+    script.check_registers()
+
+    script.group("test mode")
+    # Idle cycles inside the pattern, both mask pairs, and test_mode low again before the pattern closes.
+    script.enable(0)
+    script.line(1, 1)
+    script.enable()
+    script.op(OP_TEST_MODE, 1)
+    gapped(script, 0, 0, [(40, 3), (700, 1), (701, 6), (1023, 2), (1300, 4)], ratios=True)
+    script.beat(1600)
+    script.op(OP_TEST_MODE, 0)
     script.drain()
     script.check_registers()
     return script
@@ -583,6 +599,24 @@ def core_reset_run():
     script.drain()
     script.check_registers()
     script.enable(0)
+
+    script.group("reset masks")
+    # Every mask holds weights of a cut pattern through the reset, and two are switched off after it.
+    script.line(2, 1)
+    script.enable()
+    script.pattern(0, 0)
+    script.pattern(1, 0, modelled=1301)
+    script.beat(1300)
+    script.core_reset()
+    script.drain()
+    script.write(MASK_ENABLE, 0xA)
+    script.line(2, 1)
+    script.enable()
+    script.pattern(1, 0)
+    script.pattern(0, 0, gap=3)
+    script.drain()
+    script.check_registers()
+    script.enable(0)
     script.mask_check(script.mask_seed, stride=37)
     return script
 
@@ -781,13 +815,14 @@ def review():
     return script
 
 
-def gapped(script, position, passes, cuts, mode=RANDOM):
+def gapped(script, position, passes, cuts, mode=RANDOM, ratios=False):
     """One pattern with idle cycles inside: cuts holds (beat, gap) pairs, the gap following that beat."""
     seed = script.rng.getrandbits(32) | 1
     first = True
     sent = 0
     for beat, gap in sorted(cuts) + [(vdi.BEATS - 1, 0)]:
-        script.pix(beats=beat + 1 - sent, tag=passes << 8 | position, seed=seed, mode=mode, gap=gap, sop=first)
+        script.pix(beats=beat + 1 - sent, tag=passes << 8 | position, seed=seed, mode=mode, gap=gap, sop=first,
+                   ratios=ratios)
         sent = beat + 1
         first = False
 
