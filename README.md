@@ -8,55 +8,71 @@ of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
 
-![Routed layout of run 12](runs/12_routed.png)
+![Routed layout of run 18](runs/18_routed.png)
 
-Run 12, routed and after the ECO (run 13 differs only in its fillers): the mask macros in
-the corners, the accumulator macros beside their two channels, the logic in the central
-band, and the pixel and result pins at the bottom centre.
+Run 18, routed and after the ECO: the mask macros in the corners, the accumulator macros
+beside their two channels, the logic in the central band, and the pixel and result pins
+at the bottom centre.
 
 The RTL is frozen at commit dc780f0. The outline that 50% utilisation of the first
 synthesis gives is a core of 2,721.6 x 1,360.8 um in a die of 2,797.2 x 1,398.6 um.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, ECO) and
-`doc/interface.rst` (ports, registers, result record). `doc/design_review.rst` lists the
-faults found in the plan and the test or run that covers each.
+`doc/interface.rst` (ports, registers, result record). `doc/integration.rst` gives the
+hand-off views and what the chip must keep. `doc/design_review.rst` lists the faults
+found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-The design is **not signed off**. The last full sign-off ran on run 13: the routed
-database of run 08 (flow of commit 94537b1) after the three-round ECO of `make eco`
-(scripts of the commit that adds this table; run 12 was the same ECO before the fillers
-got a session of their own). Its verdict is `SIGNOFF OPEN` (28 checks pass, electrical
-open): one SRAM input pin misses its slew limit, and the clock trunk rule is open.
-Every open item stands in `signoff/pending`. The records are in `runs/`.
+Sign-off passes, but the block is **not signed off**: our own clock trunk measurement
+is still open (842 shapes below Metal4 on the signed-off database, `signoff/pending`),
+and the run that passed was not one `make signoff` from a clean checkout.
+
+- Run 17 was `make signoff` in a clean clone of commit 466c0fb with an empty `build/`.
+  It rebuilt synthesis, the flow, the three ECO rounds, sign-off, our own checks, the
+  views and the integration trial with no hand step, in 2 h 23 min, and ended in
+  `SIGNOFF FAIL` on one SRAM input slew, one load and one clock pin 0.75 ps over its
+  limit, all left by the last ECO round (`runs/17_make_signoff.rst`).
+- Run 18 is `make signoff` of commit d42c0fc, which changes the ECO for those misses, on
+  the routed database of run 17. Its flow stages are those of 466c0fb but for a comment,
+  so `make` took run 17's flow results and ran the three ECO rounds, sign-off, our own
+  checks, the views and the trial again, in 1 h 31 min. Its verdict is `SIGNOFF PASS`
+  (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable, lock
+  because the clone lay outside the project folder). CI compares the lock. Every own
+  check passed except the trunk measurement (`runs/18_signoff_pass.rst`).
+- After run 18 the bench gained two checks that kill two of its four surviving mutants
+  (commit 7ba92c2).
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +0.811 ns over both modes and all corners | met | sign-off of run 13 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 13 |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | met, worst +0.051 ns | met | sign-off of run 13 |
-| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 13 |
-| clock pin slew at typical | 150 ps | met (35 pins over in run 08) | met | sign-off of run 13 |
-| slew, load and fanout | Liberty limits | one SRAM pin: 0.675 ns against 0.595 ns at slow (`u_mask0` `A_DIN[15]`); load and fanout met | open | sign-off of run 13 |
-| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload` in sign-off of run 13 |
-| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 13 |
-| size | about 31,000 placed cells | 36,220 cells routed, of which 1,518 tie cells and 355 ECO buffers | see the plan's sizing section | run 13 |
-| starting utilisation | 50% | 49.6% at synthesis, 54.4% routed | met; outline fixed at RTL freeze, 2,721.6 x 1,360.8 um core | run 03, run 13 |
-| static IR drop | 3% per rail | 0.20% (VDD 2.43 mV, VSS 2.37 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 13 |
-| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 13 |
-| clock trunks on Metal4 and Metal5 | 0 violations | 937 shapes below Metal4 (1,761 in run 08) | open | `checks/manufacturability`, run 13 |
-| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 13 |
-| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 13 |
-| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 13 |
-| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 0.915 to 1.157 ns | met | `checks/clocks`, run 13 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +0.726 ns over both modes and all corners | met | sign-off of run 18 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 18 |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.033 ns (shift, fast) | met | sign-off of run 18 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 18 |
+| clock pin slew at typical | 150 ps | met (one pin at 150.75 ps in run 17) | met | sign-off of run 18 |
+| slew, load and fanout | Liberty limits | met (one SRAM pin and one load over in run 17) | met | sign-off of run 18 |
+| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 18 |
+| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 18 |
+| size | about 31,000 placed cells | 28,568 logic cells, 36,752 placed cells with tie, hold and ECO cells | see the plan's sizing section | sign-off of run 18 |
+| starting utilisation | 50% | 49.6% at synthesis, 54.4% routed | met; outline fixed at RTL freeze | run 03, run 18 |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 18 |
+| static IR drop | 3% per rail | 0.20% (2.39 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 18 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 18 |
+| power | | 40.3 mW, 16.8 mW of it in the clock tree | | sign-off of run 18 |
+| clock trunks on Metal4 and Metal5 | 0 violations | 842 shapes below Metal4 (709 in run 17, 937 in run 13) | open | `checks/manufacturability`, run 18 |
+| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 18 |
+| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 18 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 18 |
+| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 0.931 to 1.111 ns | met | `checks/clocks`, run 18 |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 18 |
+| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 18 |
+| hand-off views and integration trial | pass | pass | met | `make views`, `make integration`, run 18 |
 
-Our own checks on run 13: rule measurements, clock insertion and SRAM lead, TopMetal2 and
-the hand-off views. The four-state reset check on the final netlist, the scan shift
-through all eight chains and the floorplan and scan target check ran on run 12, whose
-netlist and placement run 13 keeps apart from its fillers. Each passed except the trunk
-measurement, and each is seen to reject a damaged input. The
-Liberty views and the SPEF of each corner take sign-off's extraction of that corner,
-written again in the database's names (*Garwolin-VDI integration notes*, section Views).
+Our own checks ran on runs 17 and 18 inside `make signoff`, each also on a damaged input
+that it must reject. The Liberty views and the SPEF of each corner take sign-off's
+extraction of that corner, written again in the database's names (*Garwolin-VDI
+integration notes*, section Views). The records are in `runs/`, the sign-off figures of
+run 18 in `runs/signoff.csv`.
 
 ## Test command
 
@@ -70,7 +86,7 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan targ
 with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
 the padding and reserved-track measurements, the four-state reset check and the scan
 shift simulation, each of our own checks also on a damaged input that it must reject.
-CI calls it from `.ci/run`; it took about 10 minutes in a clean clone of commit 686bf60.
+CI calls it from `.ci/run`; it took 16 minutes in a clean clone of commit bff9fe0, beside a flow run.
 
 ## Tools
 
@@ -104,5 +120,6 @@ The project needs these installed tools:
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make route`, `make gds` | flow stages, each saving its database under `build/flow` |
 | `make eco` | the three ECO rounds on the routed database (variants `eco1`, `eco2`, `eco`) |
-| `make signoff` | rebuilds to GDS and the ECO, and runs the full sign-off, our own checks and the views |
+| `make signoff` | rebuilds to GDS and the ECO, and runs the full sign-off with `--record`, our own checks, the views and the integration trial |
+| `make views`, `make integration` | the hand-off views of the final database and the integration trial on them |
 | `make ci` | the landing checks |
