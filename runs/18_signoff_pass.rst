@@ -112,3 +112,22 @@ This is not one ``make signoff`` from a clean checkout: the flow results came
 from run 17 of commit 466c0fb. The bench gained two checks after this run
 (commit 7ba92c2), so the bench, coverage, mutant and gate runs of this
 sign-off used the bench of d42c0fc.
+
+Release bars
+------------
+
+``signoff run --release`` on the same database (with the bench of d42c0fc)
+passed as well, after the plain run had written its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS garwolin_vdi: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A first ``--release`` run, started before the plain run had recorded its
+figures, failed only on the record (1,341 excepted endpoints against the 1,323
+of the record of run 13). Its DRC run notes that the kit's extra rules and the
+density were not checked for a release of over 10,000 cells. No release is made
+from this database, because the trunk rule is open and the run was not one
+``make signoff`` from a clean checkout.

@@ -40,6 +40,8 @@ and the run that passed was not one `make signoff` from a clean checkout.
   (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable, lock
   because the clone lay outside the project folder). CI compares the lock. Every own
   check passed except the trunk measurement (`runs/18_signoff_pass.rst`).
+  `signoff run --release` on the same database also passed (29 checks), but no release
+  is made while the trunk rule is open.
 - After run 18 the bench gained two checks that kill two of its four surviving mutants
   (commit 7ba92c2).
 
