@@ -72,8 +72,9 @@ as it is, the slow SPEF leaves 370 loaded drivers without parasitics and 60
 partly annotated. ``scripts/handoff/map_spef_names.py`` therefore writes each
 SPEF again in the database's names with ``/`` as the divider, and fails on any
 name that matches no net, instance or port of the database. On the final
-database of run 13 it rewrites 1,606 names in each file (803 nets and 803
-buffers), and every loaded driver is then annotated at all three corners.
+database of run 18 it rewrites 1,606 names in each file, and every loaded
+driver is then annotated at all three corners. In run 13 the 1,606 names were
+803 nets and 803 buffers.
 
 The checks of a views run are:
 
@@ -97,7 +98,7 @@ Outline and pins
 ----------------
 
 The outline was fixed at RTL freeze (run 03) and is unchanged in the abstract of
-run 13. The die is 2,797.2 x 1,398.6 um with its origin at (0, 0), its lower left
+run 18. The die is 2,797.2 x 1,398.6 um with its origin at (0, 0), its lower left
 corner, and the core is 2,721.6 x 1,360.8 um from (33.6, 18.9). ``make views``
 prints the size and the pins of the database it reads.
 
@@ -106,7 +107,7 @@ positions below are pin centres, x along the bottom edge and y along the sides.
 Within a bus the bits run from bit 0 upward, left to right on the bottom edge and
 bottom to top on the sides.
 
-.. list-table:: Pins in the abstract of run 13
+.. list-table:: Pins in the abstract of run 18
    :header-rows: 1
    :widths: 12 46 9 11 11 11
 
@@ -213,7 +214,7 @@ and 27 for VSS. Each stripe is 4.0 um wide and runs vertically over the whole
 core, from y = 18.68 to 1,379.92 um. VSS and VDD stripes alternate 50.4 um
 apart, so the stripes of one net are 100.8 um apart.
 
-.. list-table:: Supply stripes in the abstract of run 13
+.. list-table:: Supply stripes in the abstract of run 18
    :header-rows: 1
    :widths: 16 16 22 22 24
 
@@ -239,7 +240,7 @@ y = 18.68 and 1,379.92 um lands on all 54 stripes. Every stripe must be
 connected, with crossings spread along its length.
 
 Sign-off measured the block's static IR drop with every stripe held at the
-ideal supply over its whole length (run 13: 2.43 mV on VDD and 2.36 mV on VSS,
+ideal supply over its whole length (run 18: 2.39 mV on VDD and 2.32 mV on VSS,
 0.20%). The chip's drop down to the stripes, and along them between its
 crossings, adds to that figure, so the 3% of the specification is shared
 between the chip and the block.
@@ -437,12 +438,12 @@ timed at the chip from the netlist, the SPEF and ``sdc/shift.sdc``. The model
 also lists VDD and VSS as plain input pins with no arcs, as OpenROAD writes
 them.
 
-Sign-off of run 13 met every budget. The table gives the worst slack of each
+Sign-off of run 18 met every budget. The table gives the worst slack of each
 group against its budget, setup at the slow corner and hold at the fast
 corner, in the mode named. For ``ahb_hresetn`` the checks are recovery and
 removal.
 
-.. list-table:: Port timing in the sign-off of run 13
+.. list-table:: Port timing in the sign-off of run 18
    :header-rows: 1
    :widths: 24 10 33 33
 
@@ -452,35 +453,35 @@ removal.
      - worst hold slack, fast (ns)
    * - pixel inputs
      - func
-     - 1.542 (``pix_sop`` at the E1 clock gate)
-     - 0.222 (``pix_sop``)
+     - 1.793 (``pix_sop`` at the E1 clock gate)
+     - 0.241 (``pix_valid``)
    * - result outputs
      - func
-     - 3.059 (``res_data[17]``)
-     - 0.140 (``res_data[42]``)
+     - 2.981 (``res_data[19]``)
+     - 0.139 (``res_data[52]``)
    * - AHB inputs
      - func
-     - 8.679 (``ahb_htrans[1]``)
-     - 0.145 (``ahb_haddr[4]``)
+     - 8.696 (``ahb_htrans[1]``)
+     - 0.138 (``ahb_haddr[3]``)
    * - ``ahb_hresetn``
      - func
-     - 8.232
-     - 0.348
+     - 8.228
+     - 0.342
    * - AHB outputs
      - func
-     - 9.631 (``ahb_hrdata[0]``)
-     - 0.153 (``ahb_hrdata[25]``)
+     - 9.652 (``ahb_hrdata[7]``)
+     - 0.152 (``ahb_hrdata[25]``)
    * - ``scan_in``
      - shift
-     - 18.518 (``scan_in[7]``)
-     - 0.123 (``scan_in[5]``)
+     - 19.891 (``scan_in[7]``)
+     - 0.140 (``scan_in[1]``)
    * - ``scan_out``
      - shift
-     - 20.471 (``scan_out[7]``)
-     - 0.343 (``scan_out[0]``)
+     - 21.589 (``scan_out[7]``)
+     - 0.327 (``scan_out[0]``)
    * - ``core_rst_n`` (9.5 ns bound)
      - func, shift
-     - 6.491 in func, 0.811 in shift
+     - 6.533 in func, 0.726 in shift
      -
 
 In shift mode ``test_mode`` is high and ``core_rst_n`` reaches the core's
@@ -599,10 +600,10 @@ The order can be read from ``scan_chains.tsv`` of the views, or traced from the
 netlist from each ``scan_out`` back to its ``scan_in`` by
 ``checks/scan_shift/trace_chains.py``.
 
-Checks on the views of run 13
+Checks on the views of run 18
 -----------------------------
 
-The views of run 13 were written into ``build/views_fix`` from
+The views of run 18 were written into ``build/views`` by ``make signoff`` from
 ``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb``, with sign-off's
 extraction of each corner mapped to the database's names. The run ended in
 ``VIEWS PASS``.
@@ -674,10 +675,10 @@ undamaged views, and passes only when the trial fails for that damage.
    * - ``tests/cases/integration_moved_pin.sh``
      - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
 
-We ran the trial on the views of run 13 in ``build/views_fix`` (section
-Checks on the views of run 13). It ended in ``INTEGRATION PASS``.
+``make signoff`` of run 18 ran the trial on its views in ``build/views``
+(section Checks on the views of run 18). It ended in ``INTEGRATION PASS``.
 
-.. list-table:: Integration trial on the views of run 13
+.. list-table:: Integration trial on the views of run 18
    :header-rows: 1
    :widths: 30 12 58
 
@@ -701,20 +702,21 @@ Checks on the views of run 13). It ended in ``INTEGRATION PASS``.
      - no shape in the abstract or the GDS
    * - pixel setup, slow
      - pass
-     - worst slack 2.075 ns (``pix_sop``)
+     - worst slack 2.319 ns (``pix_sop``)
    * - result setup, slow
      - pass
-     - worst slack 3.070 ns (``res_data[17]``)
+     - worst slack 2.995 ns (``res_data[19]``)
    * - pixel hold, fast
      - pass
-     - worst slack 0.270 ns (``pix_sop``)
+     - worst slack 0.285 ns (``pix_sop``)
    * - result hold, fast
      - pass
-     - worst slack 0.167 ns (``res_data[42]``)
+     - worst slack 0.166 ns (``res_data[52]``)
 
-Both damage cases were rejected for their own fault. The swapped pins gave a
-crossing of ``pix_data[40]`` and ``pix_data[41]`` and two pins 2.400 um from
-their receiver pins, and the moved pin an offset of +0.960 um.
+In run 18 both damage cases were rejected for their own fault. The swapped
+pins gave a crossing of ``pix_data[40]`` and ``pix_data[41]`` and two alignment
+faults, the first ``pix_data[41]`` at +2.400 um from its receiver pin, and the
+moved pin an offset of +0.960 um.
 
 One run of the trial takes about 5 s and ``make integration`` with its two
 cases about 20 s. The trial needs the views, which CI does not build, so it
@@ -737,7 +739,7 @@ What was not run
 
 These notes rest on the following estimates and gaps:
 
-- Most figures of these notes are from run 13. The database of run 18 passed sign-off (``SIGNOFF PASS``), and its views and integration trial passed inside ``make signoff``, but only the clock insertion table has been brought to run 18 so far. Our measurement of the clock trunk rule finds 842 shapes below Metal4 on it, so the block is not signed off.
+- The tables of these notes give run 18, whose database passed sign-off (``SIGNOFF PASS``) and whose views and integration trial passed inside ``make signoff``, apart from the chain lengths (run 08, kept in run 13). The split of the mapped SPEF names into nets and buffers is from run 13. Our measurement of the clock trunk rule finds 842 shapes below Metal4 on it, so the block is not signed off.
 - Run 18 took the flow results of run 17, a ``make signoff`` from a clean clone of an earlier commit with the same flow stages, and ran the ECO, sign-off, the own checks and the views again. One ``make signoff`` from a clean checkout of the commit of run 18 has not been run.
 - The kit's extraction rules are nominal only, so the SPEF of the slow and fast corners scales the capacitance of one nominal extraction (section Views). Every slow and fast figure here rests on that estimate. The clock check reads the flow's extraction and not sign-off's.
 - IR drop is static, with every TopMetal1 stripe held at the ideal supply. No dynamic drop was computed.
