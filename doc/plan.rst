@@ -188,8 +188,9 @@ while the other domain samples them. The interface note derives the minimum leng
 Clock and power
 ---------------
 
-- ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The first route gives it twice the width and spacing, because without that rule the detailed router stopped (run 09). The wide rule moved the Metal4 drops up to 2 um off the buffer pins, so that the landing ran on Metal3 (run 08), and the ECO routes every trunk again at the default rule. Leaf nets use any signal layer.
-- A trunk reaches each buffer or gate pin by a via stack straight up to Metal4, so every trunk pin needs a free Metal4 track above it, clear of the supply straps, the reserved tracks and the column of another trunk pin. After the tree is built, a tree cell whose trunk pins lack one moves along its row to the nearest free place where they all have it. On a narrow pin every track must be free, because the router's pin access may start on any of them.
+- ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The global router gives it twice the width and spacing (the non-default rule ``clock_trunk``), so that it keeps room for the trunks; detailed routing takes it at the default rule. With the wide rule a Metal4 drop beside a reserved track could not stand over a buffer pin and the landing ran on Metal3 (runs 08 and 20). Leaf nets use any signal layer.
+- A trunk reaches each buffer or gate pin by a via stack straight up to Metal4, so every trunk pin needs a free Metal4 track above it, clear of the supply straps, the reserved tracks and the column of another trunk pin. After the tree is built, a tree cell whose trunk pins lack one moves along its row to the nearest free place where they all have it. On a narrow pin every track must be free, because the router's pin access may start on any of them. A cell that finds no free place within 16 sites goes to the nearest place within 60 sites where its pins have free tracks, over cells that are not tree cells, and the detailed placer moves those aside while every tree cell is locked.
+- The trunks are detail-routed first, at the end of the global routing stage, alone and on Metal4 and Metal5 only, so that a trunk can reach a pin only by a via stack. The guides of every other net are held back for that pass. The other nets follow in the detailed routing stage, a session of its own, because a detailed route after a pass on Metal4 and Metal5 only in the same session ran about ten times slower (run 20). A trunk left in a violation, such as a pin under a supply strap, loses its wire and is routed with the signals on every layer. Routed among the signals the trunks jogged on Metal3 wherever a signal held the track over a pin, and routed alone on every layer wherever the global router ran Metal4 in the gcell beside the pin (run 20).
 - A net that drives tree cells and registers together is judged as a leaf by the trunk measurement. Where such a net runs more than 100 um to its next buffer level it is a trunk in all but name, so its registers are moved behind a buffer of their own and the net then drives tree cells only.
 - The global router leaves each trunk pin a stack of guides below Metal4 as large as its gcell. Those guides are cut down to the pin, so that the detailed router lands by a via stack. A net whose pin reaches Metal4 only through a neighbouring gcell keeps its guides, because cutting them leaves its Metal4 guide unconnected and the detailed router stops (DRT-0229).
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
@@ -255,7 +256,7 @@ of the pins did not converge (run 10), so a scripted ECO on the routed database
 - Every SRAM input and every register clock pin is read on sign-off's extraction before anything changes. A buffer or inverter that drives an SRAM input within 20% of its slew limit, or a register clock pin above 0.18 ns at slow, is sized up.
 - Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised. Its wire repeaters start at ``sg13g2_buf_4``, because the ``sg13g2_buf_1`` repeaters of a round were judged only on their Steiner trees and broke the SRAM slew and load limits on the routed wire (run 17).
 - Tree cells that the round adds or moves get trunk pin columns, as at the tree stage.
-- The changed nets are routed again, and in the first round every clock trunk too, at the default rule with its guides below Metal4 cut to the pins.
+- The changed nets are routed again, in three sessions. Changed trunks go first, alone on Metal4 and Metal5. A signal of the earlier route that the first pass names in a violation with a trunk (one that holds the track over a trunk pin) loses its wire, and a second pass routes the trunks that were blocked. A trunk that still carries the wide rule is routed again at the default rule with its guides below Metal4 cut to the pins.
 - Antenna repair runs in a session of its own, with one-site fillers holding every padding site, which are taken out afterwards.
 
 Test

@@ -166,6 +166,7 @@ namespace eval clock_trunks {
     variable moved_names {}
     variable column_gap 6.0      ;# um between two trunk pins on one track
     variable search_sites 16
+    variable far_sites 60            ;# reach of the second pass
     variable narrow_pin 3            ;# tracks over a pin that all must be free
 }
 
@@ -329,11 +330,12 @@ proc clock_trunks::claim {tracks} {
     }
 }
 
-proc clock_trunks::align_pins {padded_masters} {
+proc clock_trunks::align_pins {padded_masters {displace 0}} {
     variable moved_names
     variable pitch
     variable claimed
     variable search_sites
+    variable far_sites
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pitch [expr {round(0.48 * $dbu)}]
@@ -447,5 +449,240 @@ proc clock_trunks::align_pins {padded_masters} {
     }
     set left [expr {[llength $stuck] - [llength $moved_names]}]
     puts "Clock trunks: [dict size $cell_pins] tree cells, [llength $stuck] without a free track over a trunk pin, [llength $moved_names] moved, $left left"
+    if {$displace && $left} {
+        displace_cells $cell_pins $stuck [array get spans] [array get rows] $padded
+        set left [expr {[llength $stuck] - [llength $moved_names]}]
+    }
     return $moved_names
+}
+
+# SECOND PASS
+# In a full row a stuck cell finds no free place within search_sites (155 of
+# 604 in run 17). At the tree stage it goes to the nearest place within
+# far_sites whose tracks are free, over cells that are not tree cells, and the
+# detailed placer then moves those aside while every tree cell stays locked.
+proc clock_trunks::displace_cells {cell_pins stuck spans_list rows_list padded} {
+    variable moved_names
+    variable pitch
+    variable far_sites
+    set block [ord::get_db_block]
+    array set spans $spans_list
+    array set rows $rows_list
+    set displaced {}
+    foreach name $stuck {
+        if {[lsearch -exact $moved_names $name] >= 0} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] ni {PLACED}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set pad [expr {[dict exists $padded [[$inst getMaster] getName]] ? $pitch : 0}]
+        set found ""
+        for {set step 1} {$step <= $far_sites && $found eq ""} {incr step} {
+            foreach sign {1 -1} {
+                set new_x [expr {$x + $sign * $step * $pitch}]
+                set x1 [expr {$new_x - $pad}]
+                set x2 [expr {$new_x + $width + $pad}]
+                set in_row 0
+                foreach span $rows($y) {
+                    if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} {
+                        set in_row 1
+                    }
+                }
+                if {!$in_row} {
+                    continue
+                }
+                set clear 1
+                foreach span $spans($y) {
+                    lassign $span s1 s2 other
+                    if {$other eq $name || $x2 <= $s1 || $x1 >= $s2} {
+                        continue
+                    }
+                    if {[dict exists $cell_pins $other]
+                        || [[$block findInst $other] getPlacementStatus] ne "PLACED"} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set tracks [cell_tracks $inst [dict get $cell_pins $name] $new_x $y]
+                if {[llength $tracks]} {
+                    set found [list $new_x $tracks]
+                    break
+                }
+            }
+        }
+        if {$found eq ""} {
+            continue
+        }
+        lassign $found new_x tracks
+        $inst setLocation $new_x $y
+        claim $tracks
+        set kept {}
+        foreach span $spans($y) {
+            if {[lindex $span 2] ne $name} {
+                lappend kept $span
+            }
+        }
+        lappend kept [list [expr {$new_x - $pad}] [expr {$new_x + $width + $pad}] $name]
+        set spans($y) $kept
+        lappend moved_names $name
+        lappend displaced $name
+    }
+    if {![llength $displaced]} {
+        puts "Clock trunks: second pass moved no cell"
+        return
+    }
+    set locked {}
+    foreach name [dict keys $cell_pins] {
+        set inst [$block findInst $name]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set left [expr {[llength $stuck] - [llength $moved_names]}]
+    puts "Clock trunks: second pass moved [llength $displaced] cells over other cells, $left left"
+}
+
+# TRUNKS FIRST
+# Routed among the signals, a trunk finds the Metal4 tracks over its pins
+# taken and jogs on Metal3 to the next free one (run 18: 848 shapes). Routed
+# alone on all layers it still jogs, where the global router's Metal4 run lies
+# in the gcell next to the pin (524 shapes). Every trunk that has no wire is
+# therefore routed before the other nets, alone and on Metal4 and Metal5 only,
+# so that it can reach a pin only by a via stack (0 shapes on the placement
+# of run 17). The other unrouted nets lose their guides for that pass and get
+# them back after it.
+
+# Takes the guides of every unrouted net away, apart from the trunks when
+# keep_trunks is set. Returns what restore_guides needs.
+proc clock_trunks::hold_guides {keep_trunks} {
+    set saved {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+            continue
+        }
+        if {$keep_trunks && [$net getSigType] eq "CLOCK" && [is_trunk $net]} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend saved [list $net [$guide getLayer] [$guide getViaLayer] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+        }
+    }
+    return $saved
+}
+
+proc clock_trunks::restore_guides {saved} {
+    foreach entry $saved {
+        lassign $entry net layer via x1 y1 x2 y2 term
+        set rect [odb::Rect]
+        $rect init $x1 $y1 $x2 $y2
+        set guide [odb::dbGuide_create $net $layer $via $rect 0]
+        $guide setIsConnectedToTerm $term
+    }
+}
+
+# Routes the unrouted trunks. A trunk named in a violation loses its wire
+# again, to be routed with the signals on every layer (under a supply strap,
+# for example). With clear_signals, a routed signal named in a violation with
+# a trunk loses its wire too (in the ECO, a signal of the earlier route over a
+# trunk pin), so that a second pass can reach that pin. Returns the number of
+# trunks that lost their wire.
+proc clock_trunks::route_first {drc_report clear_signals args} {
+    set block [ord::get_db_block]
+    set trunks [dict create]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] eq "CLOCK" && ![$net isSpecial] && [is_trunk $net]} {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+            }
+            dict set trunks [$net getName] $net
+        }
+    }
+    if {![dict size $trunks]} {
+        puts "Clock trunks first: no unrouted trunk"
+        return 0
+    }
+    set saved [hold_guides 1]
+    puts "Clock trunks first: [dict size $trunks] trunks, [llength $saved] guides of other nets held back"
+
+    file delete -force $drc_report
+    set_routing_layers -signal Metal4-Metal5 -clock Metal4-Metal5
+    set status [catch {detailed_route -output_drc $drc_report {*}$args} message]
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+    restore_guides $saved
+    if {$status} {
+        error "clock trunks first: $message"
+    }
+
+    set failed [dict create]
+    set signals [dict create]
+    set violations 0
+    if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        set lines [split [read $file] "\n"]
+        close $file
+    } else {
+        # The router writes no report when it ends without a violation.
+        set lines {}
+    }
+    foreach line $lines {
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        }
+        if {![string match "*srcs:*" $line]} {
+            continue
+        }
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            lappend names $name
+        }
+        set trunk_seen 0
+        foreach name $names {
+            if {[dict exists $trunks $name]} {
+                dict set failed $name 1
+                set trunk_seen 1
+            }
+        }
+        if {$trunk_seen} {
+            foreach name $names {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![dict exists $trunks $name] && ![$net isSpecial]} {
+                    dict set signals $name $net
+                }
+            }
+        }
+    }
+    foreach name [dict keys $failed] {
+        set net [dict get $trunks $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    # A cleared signal keeps the guides of its earlier route.
+    set cleared 0
+    if {$clear_signals} {
+        dict for {name net} $signals {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "Clock trunks first: $violations violations, [dict size $failed] trunks in them lose their wires,\
+        $cleared signal wires in them removed"
+    return [dict size $failed]
 }

@@ -228,7 +228,11 @@ if {[llength $clipped_trunks]} {
 set unreadable {}
 if {$::env(ECO_PROBE_WIRES)} {
     set probe $::env(RESULTS_DIR)/eco_wire_probe.log
+    # The probe only reads: every unrouted net is held back from it, so that
+    # the trunks are still unrouted when they are routed first below.
+    set held [clock_trunks::hold_guides 0]
     catch {tee -file $probe -quiet {detailed_route -droute_end_iter 1 -verbose 0}}
+    clock_trunks::restore_guides $held
     set file [open $probe]
     foreach line [split [read $file] "\n"] {
         if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
@@ -250,5 +254,5 @@ if {[llength $unreadable]} {
     global_route -end_incremental
 }
 
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-orfs_write_db $::env(RESULTS_DIR)/6_eco_route.odb
+# The detailed route follows in sessions of their own (flow/eco/route.tcl).
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb

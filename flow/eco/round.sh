@@ -10,7 +10,7 @@ results=$work/results/ihp-sg13g2/garwolin_vdi/$variant
 flow=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work" FLOW_VARIANT="$variant")
 
 mkdir -p "$results"
-rm -f "$results/6_eco_route.odb" "$results/6_1_fill.odb" "$results/6_final.odb"
+rm -f "$results"/6_eco_{placed,trunks,retry,route}.odb "$results/6_1_fill.odb" "$results/6_final.odb"
 
 # Sign-off's extraction of the input, one SPEF a corner
 signoff run signoff/garwolin_vdi.toml -D results="$input" --only parasitics -j 3 --out "$work/signoff_parasitics_$variant"
@@ -20,6 +20,10 @@ probe=1
 [ "$(basename "$input")" = base ] && probe=0
 ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
+for step in trunks retry signals; do
+    ECO_ROUTE_STEP=$step "${flow[@]}" run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=6_eco_route_$step
+done
+test -f "$results/6_eco_route.odb"
 ECO_IN_SDC=$input/6_final.sdc \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/antennas.tcl RUN_LOG_NAME_STEM=6_eco_antennas
 test -f "$results/6_1_fill.odb"

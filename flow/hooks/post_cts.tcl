@@ -32,5 +32,5 @@ sram_clock::report
 # Moved cells go to free sites only, so the placement stays legal.
 source rules/placement_padding.tcl
 source rules/clock_trunks.tcl
-clock_trunks::align_pins $padded_masters
+clock_trunks::align_pins $padded_masters 1
 check_placement -verbose

@@ -1,0 +1,39 @@
+# DETAILED ROUTE OF AN ECO ROUND
+# Three sessions, named by ECO_ROUTE_STEP, each reading the database that the
+# step before wrote:
+#   trunks   the trunks that lost their wires, alone on Metal4 and Metal5
+#            (rules/clock_trunks.tcl). A signal of the earlier route that the
+#            pass names in a violation with a trunk (one over a trunk pin)
+#            loses its wire, and so does the trunk.
+#   retry    a second such pass for the trunks that lost their wires.
+#   signals  every other net, on every layer.
+# A detailed route after a pass on Metal4 and Metal5 only in the same session
+# took 35 minutes for its first tenth (run 20), hence a session a step.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set step $::env(ECO_ROUTE_STEP)
+set steps {trunks {6_eco_placed 6_eco_trunks} retry {6_eco_trunks 6_eco_retry} signals {6_eco_retry 6_eco_route}}
+if {![dict exists $steps $step]} {
+    error "eco route: unknown step $step"
+}
+lassign [dict get $steps $step] input output
+read_db $::env(RESULTS_DIR)/$input.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+source flow/hooks/fastroute.tcl
+source flow/hooks/route_layers.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+source rules/clock_trunks.tcl
+
+switch $step {
+    trunks {
+        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_drc.rpt 1 -droute_end_iter 8 -verbose 0
+    }
+    retry {
+        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_retry_drc.rpt 0 -droute_end_iter 8 -verbose 0
+    }
+    signals {
+        detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+}
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
