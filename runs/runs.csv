@@ -19,3 +19,4 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 16,16_trunk_columns.rst,probes at first route and trunk reroute,,,,,,,,,2721.6x1360.8,mfg trunks at first route: 1761 run 08; 1589 one free track; 1348 every track free
 17,17_make_signoff.rst,make signoff of 466c0fb from a clean clone,0.775,,0.081,0,,0,36744,54.4,2721.6x1360.8,SIGNOFF FAIL: slew 1 SRAM pin; load 1 pin; clock pin slew 1 pin (150.75 ps); DRC and LVS clean; mfg: trunks 709 padding 0 tracks 0; 2 h 23 min
 18,18_signoff_pass.rst,ECO of d42c0fc on the flow of run 17 and sign-off,0.726,,0.033,0,,0,36752,54.4,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 842 padding 0 tracks 0; own checks pass but trunks; 1 h 31 min
+19,19_make_signoff_pass.rst,make signoff of 20301c1 from a clean clone,0.726,,0.033,0,,0,36752,54.4,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 842 padding 0 tracks 0; own checks pass but trunks; 2 h 12 min
