@@ -252,8 +252,9 @@ def inside(box, window):
     return box[0] >= window[0] and box[1] >= window[1] and box[2] <= window[2] and box[3] <= window[3]
 
 
-def check_trunks(block, design, tech, dbu, sdc_paths):
+def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None):
     rule = Rule("clock trunks")
+    failing = set()
     metal_order = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
     lowest_trunk = metal_order.index(TRUNK_LAYERS[0])
     below = set(metal_order[:lowest_trunk])
@@ -291,6 +292,7 @@ def check_trunks(block, design, tech, dbu, sdc_paths):
                 landing += 1
                 continue
             rule.violation(f"{net.getName()} {layer} {box_text(box, dbu)}")
+            failing.add(net.getName())
     rule.notes.append(f"{len(nets)} nets from {' '.join(ports)}, {len(trunks)} trunk nets, {routed} of them routed")
     if mixed:
         rule.notes.append(f"{len(mixed)} nets drive tree cells and sinks together, judged as leaves: "
@@ -298,6 +300,11 @@ def check_trunks(block, design, tech, dbu, sdc_paths):
     rule.notes.append(f"{landing} landing shapes below {TRUNK_LAYERS[0]} within {LANDING_MARGIN_UM} um of a pin")
     if routed < len(trunks):
         rule.notes.append(f"{len(trunks) - routed} trunk nets carry no wire yet")
+    if net_list is not None:
+        with open(net_list, "w") as handle:
+            for name in sorted(failing):
+                handle.write(name + "\n")
+        rule.notes.append(f"{len(failing)} trunk nets with a violation listed in {net_list}")
     rule.finish()
     return rule.count
 
@@ -544,6 +551,7 @@ def main():
     parser.add_argument("--grid", default="rules/track_grid.tcl")
     parser.add_argument("--sdc", default="flow/constraints/func.sdc,flow/constraints/shift.sdc")
     parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--trunk-nets", help="write the names of the trunk nets with a violation to this file")
     parser.add_argument("--liberty", default=os.path.expandvars(
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
@@ -567,7 +575,7 @@ def main():
 
     failed = 0
     if "trunks" in chosen:
-        failed += check_trunks(block, design, db_tech, dbu, sdc_paths)
+        failed += check_trunks(block, design, db_tech, dbu, sdc_paths, args.trunk_nets)
     if "padding" in chosen:
         failed += check_padding(block, design, dbu)
     if "tracks" in chosen:

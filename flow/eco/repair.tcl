@@ -179,6 +179,19 @@ check_placement -verbose
 # (1,761 shapes on the database of run 08, 774 after this reroute).
 set rerouted 0
 set clipped_trunks {}
+# Trunks that the input breaks the trunk rule on, as the rule's measurement
+# lists them (round.sh): the detailed route of the signals had taken some of
+# their wires up again and routed them on lower layers. They are routed again
+# with the changed trunks.
+set jog_names [dict create]
+set file [open $::env(ECO_TRUNK_JOGS)]
+foreach name [split [string trim [read $file]] "\n"] {
+    if {$name ne ""} {
+        dict set jog_names $name 1
+    }
+}
+close $file
+puts "eco: [dict size $jog_names] trunks that break the trunk rule routed again"
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -193,10 +206,10 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$changed && ![dict exists $trunk_names $name]} {
+    if {!$changed && ![dict exists $trunk_names $name] && ![dict exists $jog_names $name]} {
         continue
     }
-    if {!$changed} {
+    if {!$changed && [dict exists $trunk_names $name]} {
         lappend clipped_trunks $name
     }
     # The incremental router also stops on a tree net with the wide rule (GRT-0183).

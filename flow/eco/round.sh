@@ -15,10 +15,21 @@ rm -f "$results"/6_eco_{placed,trunks,retry,route}.odb "$results/6_1_fill.odb" "
 # Sign-off's extraction of the input, one SPEF a corner
 signoff run signoff/garwolin_vdi.toml -D results="$input" --only parasitics -j 3 --out "$work/signoff_parasitics_$variant"
 
+# Trunks that break the trunk rule on the input, routed again by the round
+jogs=$results/eco_trunk_jogs.txt
+rm -f "$jogs"
+status=0
+timeout 1800 openroad -python -exit -no_init -threads 2 checks/manufacturability/measure_rules.py -- \
+    "$input/6_final.odb" --rules trunks --trunk-nets "$jogs" >"$results/eco_trunk_jogs.log" 2>&1 || status=$?
+if [ "$status" -gt 1 ] || [ ! -f "$jogs" ]; then
+    echo "round.sh: the trunk measurement of $input/6_final.odb did not run, see $results/eco_trunk_jogs.log" >&2
+    exit 1
+fi
+
 # A later round reads wires that an ECO route wrote
 probe=1
 [ "$(basename "$input")" = base ] && probe=0
-ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
+ECO_TRUNK_JOGS=$jogs ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 for step in trunks retry signals; do
     ECO_ROUTE_STEP=$step "${flow[@]}" run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=6_eco_route_$step
