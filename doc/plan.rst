@@ -256,7 +256,7 @@ of the pins did not converge (run 10), so a scripted ECO on the routed database
 - Every SRAM input and every register clock pin is read on sign-off's extraction before anything changes. A buffer or inverter that drives an SRAM input within 20% of its slew limit, or a register clock pin above 0.18 ns at slow, is sized up.
 - Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised. Its wire repeaters start at ``sg13g2_buf_4``, because the ``sg13g2_buf_1`` repeaters of a round were judged only on their Steiner trees and broke the SRAM slew and load limits on the routed wire (run 17).
 - Tree cells that the round adds or moves get trunk pin columns, as at the tree stage.
-- The changed nets are routed again, in three sessions. Changed trunks go first, alone on Metal4 and Metal5. A signal of the earlier route that the first pass names in a violation with a trunk (one that holds the track over a trunk pin) loses its wire, and a second pass routes the trunks that were blocked. A trunk that still carries the wide rule is routed again at the default rule with its guides below Metal4 cut to the pins.
+- The changed nets are routed again, in three sessions. Changed trunks go first, alone on Metal4 and Metal5, together with every trunk that breaks the trunk rule on the round's input (the detailed route of the signals takes a few trunk wires up again and routes them on lower layers). A signal of the earlier route that the first pass names in a violation with a trunk (one that holds the track over a trunk pin) loses its wire, and a second pass routes the trunks that were blocked. A trunk that still carries the wide rule is routed again at the default rule with its guides below Metal4 cut to the pins.
 - Antenna repair runs in a session of its own, with one-site fillers holding every padding site, which are taken out afterwards.
 
 Test

@@ -1,0 +1,108 @@
+Run 20: clock trunks routed first, on Metal4 and Metal5 only
+============================================================
+
+Run 19 leaves 848 shapes below Metal4 on 211 of the 639 trunk nets, 526 of
+them at ``sg13g2_buf_16/A``. Reading the routed database of run 18 (a
+``build`` probe that sorts each shape to the nearest trunk pin and lists the
+other nets' shapes over it) gave the cause at the pins we looked at: signal
+nets of the same route held both Metal4 tracks over the buffer's input, and
+the trunk, routed with them, dropped on the next free track and jogged on
+Metal3.
+
+Probes on the placement of run 17
+---------------------------------
+
+Each probe starts from the global route of run 17 and routes the trunks alone,
+with the guides of every other net held back, in one detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk pass
+     - shapes below Metal4
+     - router violations left
+   * - trunks alone, every layer, wide rule
+     - 1,187
+     - 0
+   * - the same, then the other nets routed (same session)
+     - 1,266
+     - 0
+   * - trunks alone, every layer, default rule
+     - 524
+     - 0
+   * - trunks alone, Metal4 and Metal5 only, default rule
+     - 0
+     - 68, on 32 trunks
+
+Routed alone on every layer a trunk still jogs: at the pin we looked at
+(``clkbuf_2_3__f_gen_lane[0]...``) the global router had run the trunk's
+Metal4 in the gcell column beside the pin, and the detailed router kept to
+that guide and reached the pin on Metal3, with the Metal4 track over the pin
+empty from 650 to 760 um. With the wide rule a Metal4 wire over a pin next to
+a reserved track breaks the rule's spacing, so the pin access point's track
+cannot be used. On Metal4 and Metal5 alone a trunk can reach a pin only by a
+via stack; the 68 violations are shorts and spacing to the supply straps, at
+the tree cells that the pin-column step had left under a strap (155 cells
+found no free place within 16 sites).
+
+Changes (commits d948f9d and ebe5a27)
+-------------------------------------
+
+- Pin columns, second pass: a stuck cell goes to the nearest place within 60
+  sites with free tracks, over cells that are not tree cells, and the detailed
+  placer moves those aside with every tree cell locked. On run 17's placement:
+  155 moved, none left, at most 11.9 um of displacement, HPWL unchanged to
+  the percent.
+- The trunks are routed at the end of the global routing stage, alone and on
+  Metal4 and Metal5 only, at the default rule. With the displaced cells the
+  pass ends with no violation (213 after its first iteration).
+- The other nets are routed in the detailed routing stage. When they followed
+  the trunk pass in the same OpenROAD session, the first iteration reached
+  10% after 34 min 46 s (3 min in run 17) and the probe was stopped; in a
+  session of its own the stage took 12 min 13 s. The cause inside the router
+  was not found.
+- The detailed route of the signals took 8 trunks up again and routed them on
+  lower layers (21 shapes). Each ECO round lists the trunks that break the rule
+  on its input (``measure_rules.py --trunk-nets``) and routes them again with
+  the changed trunks, first and alone on Metal4 and Metal5; a signal named in
+  a violation with a trunk loses its wire, and a retry pass follows. The
+  signals are then routed in a third session.
+
+ECO on the probe
+----------------
+
+The probe continued with ``make eco`` on that first route (6 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells changed
+     - nets routed again
+     - trunks routed first
+     - trunk pass violations
+     - trunk shapes after the round
+   * - 1
+     - 562
+     - 716
+     - 38 (8 of them for the rule)
+     - 0
+     - 0
+   * - 2
+     - 83
+     - 81
+     - 0
+     - no pass
+     - 0
+   * - 3
+     - 13
+     - 7
+     - 0
+     - no pass
+     - 0
+
+Round 1 no longer routes every trunk again (1,228 nets in run 19), since the
+first route leaves none with the wide rule. After each round the measurement
+passes: trunks 0, padding 0, reserved tracks 0 (255 nets drive tree cells and
+registers together and are judged as leaves, as the plan states). The
+finish stage and the three rounds took 59 minutes on 6 threads.
