@@ -118,6 +118,11 @@ source flow/eco/clock_leaves.tcl
 set moved [clock_leaves::repair]
 puts "eco: $moved clock leaves changed"
 
+# PORT REGISTER CLOCKS
+# 0.40 ns after the mean leaves 0.10 ns to sign-off's limit of 0.5 ns.
+source flow/eco/port_clocks.tcl
+port_clocks::repair core_clk 0.40 80 8
+
 # MACRO PIN BUFFERS
 source flow/eco/zone_buffers.tcl
 source flow/eco/macro_pin_buffers.tcl
@@ -134,9 +139,13 @@ zone_buffers::repair $violators
 # Repair's wire repeaters on the long nets of this stage were sg13g2_buf_1,
 # which the next round found over the SRAM slew limit and the load limit on
 # the routed wire (run 17). Repeaters start at sg13g2_buf_4 here.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# Nor are delay cells used as drive buffers: with buf_1 and buf_2 barred,
+# repair took sg13g2_dlygate4sd3_1 for a fanout buffer that then drove
+# 435 fF of routed wire (run 20).
+set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use $repair_dont_use
 repair_design -slew_margin 30 -cap_margin 30
-unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+unset_dont_use $repair_dont_use
 repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 
 # LEGALISATION
