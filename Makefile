@@ -30,10 +30,14 @@ place:
 cts:
 	$(FLOW) cts
 
+# The clock trunks are routed alone on Metal4 and Metal5 between global and
+# detailed routing, in a session of their own (flow/eco/route.tcl, step first).
 route:
+	$(FLOW) $(RESULTS)/5_1_grt.odb
+	ECO_ROUTE_STEP=first $(FLOW) run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_trunks
 	$(FLOW) route
 
-gds:
+gds: route
 	$(FLOW) finish
 
 # ECO on the routed database in three rounds, each timed with sign-off's

@@ -190,7 +190,7 @@ Clock and power
 
 - ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The global router gives it twice the width and spacing (the non-default rule ``clock_trunk``), so that it keeps room for the trunks; detailed routing takes it at the default rule. With the wide rule a Metal4 drop beside a reserved track could not stand over a buffer pin and the landing ran on Metal3 (runs 08 and 20). Leaf nets use any signal layer.
 - A trunk reaches each buffer or gate pin by a via stack straight up to Metal4, so every trunk pin needs a free Metal4 track above it, clear of the supply straps, the reserved tracks and the column of another trunk pin. After the tree is built, a tree cell whose trunk pins lack one moves along its row to the nearest free place where they all have it. On a narrow pin every track must be free, because the router's pin access may start on any of them. A cell that finds no free place within 16 sites goes to the nearest place within 60 sites where its pins have free tracks, over cells that are not tree cells, and the detailed placer moves those aside while every tree cell is locked.
-- The trunks are detail-routed first, at the end of the global routing stage, alone and on Metal4 and Metal5 only, so that a trunk can reach a pin only by a via stack. The guides of every other net are held back for that pass. The other nets follow in the detailed routing stage, a session of its own, because a detailed route after a pass on Metal4 and Metal5 only in the same session ran about ten times slower (run 20). A trunk left in a violation, such as a pin under a supply strap, loses its wire and is routed with the signals on every layer. Routed among the signals the trunks jogged on Metal3 wherever a signal held the track over a pin, and routed alone on every layer wherever the global router ran Metal4 in the gcell beside the pin (run 20).
+- The trunks are detail-routed first, between global and detailed routing in an OpenROAD session of their own, alone and on Metal4 and Metal5 only, so that a trunk can reach a pin only by a via stack. The guides of every other net are held back for that pass. The other nets follow in the detailed routing stage. Inside the global routing session the router did not keep to Metal4 and Metal5 (1,012 shapes below Metal4, run 21), and a detailed route after the pass in the same session ran about ten times slower (run 20). A trunk left in a violation, such as a pin under a supply strap, loses its wire and is routed with the signals on every layer. Routed among the signals the trunks jogged on Metal3 wherever a signal held the track over a pin, and routed alone on every layer wherever the global router ran Metal4 in the gcell beside the pin (run 20).
 - A net that drives tree cells and registers together is judged as a leaf by the trunk measurement. Where such a net runs more than 100 um to its next buffer level it is a trunk in all but name, so its registers are moved behind a buffer of their own and the net then drives tree cells only.
 - The global router leaves each trunk pin a stack of guides below Metal4 as large as its gcell. Those guides are cut down to the pin, so that the detailed router lands by a via stack. A net whose pin reaches Metal4 only through a neighbouring gcell keeps its guides, because cutting them leaves its Metal4 guide unconnected and the detailed router stops (DRT-0229).
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.

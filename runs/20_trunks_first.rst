@@ -53,9 +53,12 @@ Changes (commits d948f9d and ebe5a27)
   placer moves those aside with every tree cell locked. On run 17's placement:
   155 moved, none left, at most 11.9 um of displacement, HPWL unchanged to
   the percent.
-- The trunks are routed at the end of the global routing stage, alone and on
+- The trunks are routed between global and detailed routing, alone and on
   Metal4 and Metal5 only, at the default rule. With the displaced cells the
-  pass ends with no violation (213 after its first iteration).
+  pass ends with no violation (213 after its first iteration). Commit d948f9d
+  ran this pass inside the global routing session; run 21 showed that the
+  router does not keep to the two layers there, and commit after 610e352
+  gives the pass a session of its own (probe: 0 shapes below Metal4).
 - The other nets are routed in the detailed routing stage. When they followed
   the trunk pass in the same OpenROAD session, the first iteration reached
   10% after 34 min 46 s (3 min in run 17) and the probe was stopped; in a
