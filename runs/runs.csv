@@ -20,3 +20,5 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 17,17_make_signoff.rst,make signoff of 466c0fb from a clean clone,0.775,,0.081,0,,0,36744,54.4,2721.6x1360.8,SIGNOFF FAIL: slew 1 SRAM pin; load 1 pin; clock pin slew 1 pin (150.75 ps); DRC and LVS clean; mfg: trunks 709 padding 0 tracks 0; 2 h 23 min
 18,18_signoff_pass.rst,ECO of d42c0fc on the flow of run 17 and sign-off,0.726,,0.033,0,,0,36752,54.4,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 842 padding 0 tracks 0; own checks pass but trunks; 1 h 31 min
 19,19_make_signoff_pass.rst,make signoff of 20301c1 from a clean clone,0.726,,0.033,0,,0,36752,54.4,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 842 padding 0 tracks 0; own checks pass but trunks; 2 h 12 min
+20,20_trunks_first.rst,probes of trunks routed first; ECO of the probe,,,,,0,,,,2721.6x1360.8,mfg trunks 0 padding 0 tracks 0 after each ECO round; sign-off of the probe: electrical (one fanout buffer) and port skew (0.569 ns) fail
+21,21_trunks_in_grt_session.rst,make signoff of ebe5a27 (stopped in ECO round 1),,,,,0,,,,2721.6x1360.8,trunk pass inside the global routing session left 1012 shapes below Metal4 and 4 open trunk nets
