@@ -57,7 +57,7 @@ Changes (commits d948f9d and ebe5a27)
   Metal4 and Metal5 only, at the default rule. With the displaced cells the
   pass ends with no violation (213 after its first iteration). Commit d948f9d
   ran this pass inside the global routing session; run 21 showed that the
-  router does not keep to the two layers there, and commit after 610e352
+  router does not keep to the two layers there, and commit 66f23a0
   gives the pass a session of its own (probe: 0 shapes below Metal4).
 - The other nets are routed in the detailed routing stage. When they followed
   the trunk pass in the same OpenROAD session, the first iteration reached
@@ -109,3 +109,30 @@ first route leaves none with the wide rule. After each round the measurement
 passes: trunks 0, padding 0, reserved tracks 0 (255 nets drive tree cells and
 registers together and are judged as leaves, as the plan states). The
 finish stage and the three rounds took 59 minutes on 6 threads.
+
+Sign-off of the probe
+---------------------
+
+``signoff run`` (6 jobs, its own output folder) on the probe's final
+database: DRC, LVS, IR, slack (setup +0.678 ns, hold +0.082 ns), power
+(40.5 mW) and 23 other checks pass. Three fail:
+
+- electrical: ``fanout13551``, a fanout buffer that the third round's repair
+  had taken as ``sg13g2_dlygate4sd3_1`` (``sg13g2_buf_1`` and ``_2`` were
+  barred), drives 435 fF of the routed AHB write-data net
+  ``u_cdc/access_wdata[11]`` (limit 300 fF), and nine pins on it see 2.78 ns
+  of slew (limit 2.51 ns).
+- clocks: port skew 0.569 ns (limit 0.5) at
+  ``u_mask_store/capture_q[2][39]``, the last flop of scan chain 7. Its branch
+  runs through ``clknet_3_0_1_core_clk_regs`` and
+  ``clknet_5_1_0_core_clk_regs``, trunk nets that run round a macro: 1,412
+  and 1,330 um on Metal4 and Metal5 against 955 and 1,078 um in run 19, where
+  795 um of the first ran on Metal3. The two stages are 0.31 ns slower.
+- record: excepted endpoints 1,329 against the 1,341 recorded, since the
+  probe ran without ``--record``.
+
+Commit 610e352 answers the first two in the ECO: repair no longer takes the
+delay cells as buffers, and a port register more than 0.40 ns after the mean
+moves its clock pin to a leaf net of the same ungated tree within 80 um
+(on the probe's database: 267 port registers read, this one moved to a leaf
+0.036 ns before the mean).
