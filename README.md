@@ -8,9 +8,9 @@ of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
 
-![Routed layout of run 18](runs/18_routed.png)
+![Routed layout of run 22](runs/22_routed.png)
 
-Run 18, routed and after the ECO: the mask macros in the corners, the accumulator macros
+Run 22, routed and after the ECO: the mask macros in the corners, the accumulator macros
 beside their two channels, the logic in the central band, and the pixel and result pins
 at the bottom centre.
 
@@ -24,57 +24,63 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-Sign-off passes, but the block is **not signed off**: our own clock trunk measurement
-is still open (842 shapes below Metal4 on the signed-off database, `signoff/pending`),
-and the run that passed was not one `make signoff` from a clean checkout.
+Run 22 is signed off in content: `SIGNOFF PASS` (28 checks pass; lock, frozen, rebuilt,
+levels, faults and record not applicable, lock because the clone lay outside the project
+folder, while CI compares the lock), and every own check passes, the clock trunk rule
+included (0 shapes below Metal4; `runs/22_signoff_pass_trunks_closed.rst`). It is
+`make signoff` of commit 66f23a0 on the flow results of the probe of run 20, whose flow
+stages are those of 66f23a0, so `make` ran the trunk step, the three ECO rounds,
+sign-off with `--record`, our own checks, the views and the trial. What stays open:
 
-- Run 17 was `make signoff` in a clean clone of commit 466c0fb with an empty `build/`.
-  It rebuilt synthesis, the flow, the three ECO rounds, sign-off, our own checks, the
-  views and the integration trial with no hand step, in 2 h 23 min, and ended in
-  `SIGNOFF FAIL` on one SRAM input slew, one load and one clock pin 0.75 ps over its
-  limit, all left by the last ECO round (`runs/17_make_signoff.rst`).
-- Run 18 is `make signoff` of commit d42c0fc, which changes the ECO for those misses, on
-  the routed database of run 17. Its flow stages are those of 466c0fb but for a comment,
-  so `make` took run 17's flow results and ran the three ECO rounds, sign-off, our own
-  checks, the views and the trial again, in 1 h 31 min. Its verdict is `SIGNOFF PASS`
-  (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable, lock
-  because the clone lay outside the project folder). CI compares the lock. Every own
-  check passed except the trunk measurement (`runs/18_signoff_pass.rst`).
-  `signoff run --release` on the same database also passed (29 checks), but no release
-  is made while the trunk rule is open.
-- After run 18 the bench gained two checks that kill two of its four surviving mutants
-  (commit 7ba92c2).
+- One `make signoff` of 66f23a0 from a clean clone (run 23) was still running when these
+  figures were written; until it ends in `SIGNOFF PASS` with every own check passing, the
+  closure's last criterion is not met.
+- In run 22 the views and the trial failed at first, because the copied flow results
+  lacked the scan stitch's chain file (`build/scan/chains.tsv`); they passed once it was
+  copied. `signoff run --release` on the database of run 22 was running.
+
+Earlier runs: run 19, a clean `make signoff` of commit 20301c1, passed sign-off in 2 h
+12 min with the same figures as run 18 but left 842 trunk shapes below Metal4
+(`runs/19_make_signoff_pass.rst`). Run 20 found the cause and routes the trunks first,
+alone on Metal4 and Metal5 (`runs/20_trunks_first.rst`); run 21 showed that this pass
+must run in an OpenROAD session of its own (`runs/21_trunks_in_grt_session.rst`).
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +0.726 ns over both modes and all corners | met | sign-off of run 18 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 18 |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.033 ns (shift, fast) | met | sign-off of run 18 |
-| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 18 |
-| clock pin slew at typical | 150 ps | met (one pin at 150.75 ps in run 17) | met | sign-off of run 18 |
-| slew, load and fanout | Liberty limits | met (one SRAM pin and one load over in run 17) | met | sign-off of run 18 |
-| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 18 |
-| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 18 |
-| size | about 31,000 placed cells | 28,568 logic cells, 36,752 placed cells with tie, hold and ECO cells | see the plan's sizing section | sign-off of run 18 |
-| starting utilisation | 50% | 49.6% at synthesis, 54.4% routed | met; outline fixed at RTL freeze | run 03, run 18 |
-| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 18 |
-| static IR drop | 3% per rail | 0.20% (2.39 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 18 |
-| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 18 |
-| power | | 40.3 mW, 16.8 mW of it in the clock tree | | sign-off of run 18 |
-| clock trunks on Metal4 and Metal5 | 0 violations | 842 shapes below Metal4 (709 in run 17, 937 in run 13) | open | `checks/manufacturability`, run 18 |
-| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 18 |
-| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 18 |
-| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 18 |
-| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 0.931 to 1.111 ns | met | `checks/clocks`, run 18 |
-| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 18 |
-| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 18 |
-| hand-off views and integration trial | pass | pass | met | `make views`, `make integration`, run 18 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +0.803 ns over both modes and all corners | met | sign-off of run 22 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 22 |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.082 ns | met | sign-off of run 22 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 22 |
+| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.192 ns at slow (0.569 ns in the probe of run 20) | met | sign-off of run 22 |
+| clock pin slew at typical | 150 ps | met | met | sign-off of run 22 |
+| slew, load and fanout | Liberty limits | met (one fanout buffer over in the probe of run 20) | met | sign-off of run 22 |
+| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 22 |
+| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 22 |
+| size | about 31,000 placed cells | 28,568 logic cells, 36,845 placed cells with tie, hold and ECO cells | see the plan's sizing section | sign-off of run 22 |
+| starting utilisation | 50% | 49.6% at synthesis, 54.5% routed | met; outline fixed at RTL freeze | run 03, run 22 |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 22 |
+| static IR drop | 3% per rail | 0.20% (2.43 mV on VDD, 2.35 mV on VSS), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 22 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 22 |
+| power | | 40.55 mW | | sign-off of run 22 |
+| clock trunks on Metal4 and Metal5 | 0 violations | 0 (842 in run 19) | met | `checks/manufacturability`, run 22 |
+| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 22 |
+| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 22 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 22 |
+| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 0.943 to 1.159 ns | met | `checks/clocks`, run 22 |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 22 |
+| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 22 |
+| hand-off views and integration trial | pass | pass | met | `make views`, `make integration`, run 22 |
+| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | run 23 running | open | run 23 |
 
-Our own checks ran on runs 17 and 18 inside `make signoff`, each also on a damaged input
-that it must reject. The Liberty views and the SPEF of each corner take sign-off's
-extraction of that corner, written again in the database's names (*Garwolin-VDI
-integration notes*, section Views). The records are in `runs/`, the sign-off figures of
-run 18 in `runs/signoff.csv`.
+Not a target: the spread of `core_clk` insertion at slow is 1.64 ns over all register
+clock pins (2.056 to 3.691 ns), up from 1.14 ns in run 19, because the latest branch runs
+through trunk nets that go round a macro and now keep to Metal4 and Metal5.
+
+Our own checks ran on run 22 inside `make signoff`, each also on a damaged input that it
+must reject. The Liberty views and the SPEF of each corner take sign-off's extraction of
+that corner, written again in the database's names (*Garwolin-VDI integration notes*,
+section Views). The records are in `runs/`, the sign-off figures of run 22 in
+`runs/signoff.csv`.
 
 ## Test command
 
