@@ -740,7 +740,7 @@ What was not run
 These notes rest on the following estimates and gaps:
 
 - The release database is that of run 22 (``SIGNOFF PASS``, every own check passing, the clock trunk rule at 0). The clock insertion table and the integration trial's figures below are from run 22; the tables of pins, supply stripes, IR by rail, port timing by group and the views' checks are from run 18, whose floorplan, pins and grid are the same, and were not measured again on run 22. The chain lengths are from run 08, kept since. The split of the mapped SPEF names into nets and buffers is from run 13.
-- Run 22 took the flow results of the probe of run 20, whose flow stages are those of its commit, and ran the ECO, sign-off, the own checks and the views. One ``make signoff`` of that commit from a clean clone (run 23) had not ended when these notes were written.
+- Run 22 took the flow results of the probe of run 20, whose flow stages are those of its commit, and ran the ECO, sign-off, the own checks and the views. Run 23, one ``make signoff`` of that commit from a clean clone, gave the same final DEF and netlist byte for byte, ``SIGNOFF PASS`` and every own check passing; its views are those that the release hands off.
 - The trial on the views of run 22: pixel setup slack 2.122 ns and result setup slack 3.039 ns at slow, pixel hold 0.293 ns and result hold 0.149 ns at fast, against the mean arrivals of 2.084 ns and 0.967 ns.
 - The power of run 18 (40.3 mW) comes from activity without cell delays, which leaves out glitch power.
 - DRC and LVS treat the SRAM macros as black boxes, and DRC density was not checked.

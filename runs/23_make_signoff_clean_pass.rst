@@ -6,8 +6,8 @@ started 04:40 and ended 06:48 (2 h 8 min), with no step by hand. It ran at
 nice 10 beside run 22 on the same machine, 8 threads each.
 
 Stages (``make`` log, seconds): global placement 349, resizing 60, detailed
-placement 57, clock tree with pin columns 187, global route 518, trunk pass
-(own session) before detailed route 685 (stage time of the route), finish
+placement 57, clock tree with pin columns 187, global route 518, detailed route
+685 (the trunk pass ran before it, in a session of its own), final report
 108, and three ECO rounds with sign-off's extraction of each input; sign-off
 1,599 s of DRC among 28 checks.
 

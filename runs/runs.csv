@@ -24,3 +24,4 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 21,21_trunks_in_grt_session.rst,make signoff of ebe5a27 (stopped in ECO round 1),,,,,0,,,,2721.6x1360.8,trunk pass inside the global routing session left 1012 shapes below Metal4 and 4 open trunk nets
 22,22_signoff_pass_trunks_closed.rst,ECO of 66f23a0 on the flow of run 20 and sign-off,0.803,,0.082,0,0,0,36845,54.5,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 0 padding 0 tracks 0; every own check passes; 1 h 34 min
 23,23_make_signoff_clean_pass.rst,make signoff of 66f23a0 from a clean clone,0.803,,0.082,0,0,0,36845,54.5,2721.6x1360.8,SIGNOFF PASS: 28 passed; mfg: trunks 0 padding 0 tracks 0; every own check passes; exit 0; 2 h 8 min
+24,24_release.rst,signoff run --release on the database of run 23,0.803,,0.082,0,0,0,36845,54.5,2721.6x1360.8,SIGNOFF PASS: 29 passed (release)

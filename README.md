@@ -24,20 +24,18 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-Run 22 is signed off in content: `SIGNOFF PASS` (28 checks pass; lock, frozen, rebuilt,
-levels, faults and record not applicable, lock because the clone lay outside the project
-folder, while CI compares the lock), and every own check passes, the clock trunk rule
-included (0 shapes below Metal4; `runs/22_signoff_pass_trunks_closed.rst`). It is
-`make signoff` of commit 66f23a0 on the flow results of the probe of run 20, whose flow
-stages are those of 66f23a0, so `make` ran the trunk step, the three ECO rounds,
-sign-off with `--record`, our own checks, the views and the trial. What stays open:
+The block is signed off. Run 23 is `make signoff` of commit 66f23a0 in a clean clone with
+an empty `build/`: it rebuilt synthesis, the flow, the three ECO rounds, sign-off, our own
+checks, the views and the integration trial with no hand step, in 2 h 8 min, and exited
+with status 0 (`runs/23_make_signoff_clean_pass.rst`). Its verdict is `SIGNOFF PASS`
+(28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable, lock
+because the clone lay outside the project folder, while CI compares the lock), and every
+own check passes: clock trunks 0, padding 0, reserved tracks 0, TopMetal2 0, SRAM clock
+lead, scan shift, four-state reset, floorplan and scan, views and trial.
 
-- One `make signoff` of 66f23a0 from a clean clone (run 23) was still running when these
-  figures were written; until it ends in `SIGNOFF PASS` with every own check passing, the
-  closure's last criterion is not met.
-- In run 22 the views and the trial failed at first, because the copied flow results
-  lacked the scan stitch's chain file (`build/scan/chains.tsv`); they passed once it was
-  copied. `signoff run --release` on the database of run 22 was running.
+Run 22 is the same commit's ECO and sign-off on the flow results of the probe of run 20;
+its final DEF and netlist are byte for byte those of run 23, and the table below gives
+its figures, which run 23 repeats (`runs/22_signoff_pass_trunks_closed.rst`).
 
 Earlier runs: run 19, a clean `make signoff` of commit 20301c1, passed sign-off in 2 h
 12 min with the same figures as run 18 but left 842 trunk shapes below Metal4
@@ -70,17 +68,35 @@ must run in an OpenROAD session of its own (`runs/21_trunks_in_grt_session.rst`)
 | scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 22 |
 | four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 22 |
 | hand-off views and integration trial | pass | pass | met | `make views`, `make integration`, run 22 |
-| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | run 23 running | open | run 23 |
+| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, 2 h 8 min | met | run 23 |
 
 Not a target: the spread of `core_clk` insertion at slow is 1.64 ns over all register
 clock pins (2.056 to 3.691 ns), up from 1.14 ns in run 19, because the latest branch runs
 through trunk nets that go round a macro and now keep to Metal4 and Metal5.
 
-Our own checks ran on run 22 inside `make signoff`, each also on a damaged input that it
+Our own checks ran on runs 22 and 23 inside `make signoff`, each also on a damaged input that it
 must reject. The Liberty views and the SPEF of each corner take sign-off's extraction of
 that corner, written again in the database's names (*Garwolin-VDI integration notes*,
 section Views). The records are in `runs/`, the sign-off figures of run 22 in
 `runs/signoff.csv`.
+
+## Release 1.0
+
+Release 1.0 is commit 66f23a0, the design of run 23; the documents that describe it
+followed in later commits without a change to the design, the flow or the checks.
+
+- It rests on run 23: `make signoff` of 66f23a0 from a clean clone, 2 h 8 min,
+  `SIGNOFF PASS` (28 checks), clock trunks 0, padding 0, reserved tracks 0, every own
+  check passing, exit status 0.
+- `signoff run --release` on the final database of run 23, after its plain run had
+  recorded its figures: `SIGNOFF PASS`, 29 checks (`runs/24_release.rst`).
+- Hand-off views, written by `make views` into `build/views/` from the final database and
+  not committed: `garwolin_vdi.gds`, `garwolin_vdi.lef`, Liberty at slow, typical and
+  fast (`lib/`), the netlist with and without supplies (`garwolin_vdi.v`,
+  `garwolin_vdi_power.v`), SPEF per corner (`spef/`), the SDC of both modes (`sdc/`),
+  `pin_order`, `scan_chains.tsv` and the rule scripts (`rules/`). `make integration`
+  runs the integration trial on them. What each holds and what the chip must keep is in
+  *Garwolin-VDI integration notes*.
 
 ## Test command
 
