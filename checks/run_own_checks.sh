@@ -102,12 +102,13 @@ else
 
     # The damaged case and a reference of the good database are timed with the
     # same planted slew limit, at the slow corner in func.
-    run_openroad_python tests/cases/clk_damage.py -- "$clock_db" "$out/clk_damaged.odb" \
-        flow/constraints/func.sdc "$out/clk_planted_func.sdc" >"$out/clk_damage.log" 2>&1
-    grep "^planted" "$out/clk_damage.log"
     good_spef=build/checks/clocks/$(basename "$clock_db" .odb)/extracted.spef
     [ -n "$clock_spef" ] && good_spef=$clock_spef
     [ -f "$good_spef" ] || good_spef=
+    run_openroad_python tests/cases/clk_damage.py -- "$clock_db" "$out/clk_damaged.odb" \
+        flow/constraints/func.sdc "$out/clk_planted_func.sdc" "$out/clk_late_leaf.odb" $good_spef \
+        >"$out/clk_damage.log" 2>&1
+    grep "^planted" "$out/clk_damage.log"
     CLOCK_DB=$clock_db CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_SDC=$out/clk_planted_func.sdc \
         CLOCK_SPEF=$good_spef CLOCK_WRITE_SPEF=$out/clk_reference.spef \
         timeout 3600 openroad -exit -no_init -threads 2 checks/clocks/clock_tree.tcl >"$out/clocks_reference.log" 2>&1
@@ -115,9 +116,20 @@ else
         CLOCK_WRITE_SPEF=$out/clk_damaged.spef \
         timeout 3600 openroad -exit -no_init -threads 2 checks/clocks/clock_tree.tcl >"$out/clocks_bad.log" 2>&1
     status=$?
+
+    # The late leaf keeps every wire, so it reads the reference's parasitics and
+    # the flow's constraints, and only the delay cell sets it apart.
+    late_spef=$good_spef
+    [ -z "$late_spef" ] && [ -f "$out/clk_reference.spef" ] && late_spef=$out/clk_reference.spef
+    CLOCK_DB=$out/clk_late_leaf.odb CLOCK_CORNER=slow CLOCK_MODE=func \
+        CLOCK_SPEF=$late_spef CLOCK_WRITE_SPEF=$out/clk_late_leaf.spef \
+        timeout 3600 openroad -exit -no_init -threads 2 checks/clocks/clock_tree.tcl >"$out/clocks_late.log" 2>&1
+    late_status=$?
+
     rejected=0
     { [ $status -eq 1 ] && grep -q "^CLOCKS FAIL" "$out/clocks_bad.log"; } || rejected=1
-    for log in reference bad; do
+    { [ $late_status -eq 1 ] && grep -q "^CLOCKS FAIL" "$out/clocks_late.log"; } || rejected=1
+    for log in reference bad late; do
         grep -q "^CLOCKS" "$out/clocks_$log.log" || { echo "  the $log session did not finish"; rejected=1; }
     done
     good=$(grep -c "A_CLK .* VIOLATION outside" "$out/clocks_reference.log")
@@ -140,7 +152,18 @@ else
         echo "  clock slew: the weak trunk buffer was not caught (good '$good', damaged '$bad')"
         rejected=1
     fi
-    record "clocks reject the damaged database" $rejected
+
+    # The good input may already be over the limit, so the late leaf must also
+    # widen the spread.
+    good=$(sed -n 's/^core_clk: insertion spread \([0-9.]*\) ns at slow, limit .*/\1/p' "$out/clocks_reference.log")
+    bad=$(sed -n 's/^core_clk: insertion spread \([0-9.]*\) ns at slow, limit .*  VIOLATION$/\1/p' "$out/clocks_late.log")
+    if [ -n "$good" ] && [ -n "$bad" ] && awk -v good="$good" -v bad="$bad" 'BEGIN { exit !(bad > good) }'; then
+        echo "  insertion spread: $good ns on the good input, $bad ns and a violation with the late leaf"
+    else
+        echo "  insertion spread: the late leaf was not caught (good '$good', damaged '$bad')"
+        rejected=1
+    fi
+    record "clocks reject the damaged databases" $rejected
 fi
 
 # TOPMETAL2

@@ -23,6 +23,8 @@ set failures 0
 set sram_early_min 0.9
 set sram_early_max 1.2
 
+set spread_limit 0.5 ;# core_clk register insertion at the slow corner
+
 # LIBERTY OF THE CORNER
 set library_corners {
     slow {sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C.lib}
@@ -185,13 +187,35 @@ if {$unclocked} {
     puts "note: $unclocked register clock pins see no clock in $mode"
 }
 set means {}
+set spreads {}
 dict for {clock pins} $registers {
     set times [lmap pin $pins {middle $pin}]
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     dict set means $clock $mean
+    dict set spreads $clock [expr {$high - $low}]
     puts "$clock: [llength $pins] register clock pins, insertion min [ns $low] mean [ns $mean] max [ns $high] ns, skew [ns [expr {$high - $low}]] ns"
+}
+
+# INSERTION SPREAD
+# Gated branches count with the rest, and the SRAM clock pins stay out because
+# they sit on their own early branch.
+if {![dict exists $spreads core_clk]} {
+    puts "ERROR: core_clk reaches no register clock pin in $mode, so its insertion spread is not measured"
+    incr failures
+}
+dict for {clock spread} $spreads {
+    if {$clock ne "core_clk"} {
+        puts "$clock: insertion spread [ns $spread] ns at $corner, no limit"
+    } elseif {$corner ne "slow"} {
+        puts "$clock: insertion spread [ns $spread] ns at $corner, judged at slow only"
+    } elseif {$spread > $spread_limit} {
+        puts "$clock: insertion spread [ns $spread] ns at $corner, limit $spread_limit ns  VIOLATION"
+        incr failures
+    } else {
+        puts "$clock: insertion spread [ns $spread] ns at $corner, limit $spread_limit ns  met"
+    }
 }
 
 # BRANCHES

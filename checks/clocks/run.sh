@@ -21,6 +21,7 @@ fi
 
 # The first session extracts the routed wires once, and the others read its SPEF.
 failed=()
+spread_judged=0
 for corner in $corners; do
     for mode in $modes; do
         log=$out/$corner-$mode.log
@@ -30,9 +31,18 @@ for corner in $corners; do
         status=$?
         grep -E "^(utilisation|parasitics|clock tree|core_clk|ahb_hclk|clock slew|note|VIOLATION|ERROR|CLOCKS)" "$log" \
             | grep -v "^clock slew [0-9]"
+        if [ "$corner" = slow ] && grep -q "^core_clk: insertion spread .* at slow, limit " "$log"; then
+            spread_judged=1
+        fi
         if [ $status -ne 0 ]; then
             failed+=("$corner-$mode")
             grep -q "^CLOCKS" "$log" || echo "CLOCKS FAIL: session $corner $mode ended with status $status, see $log"
+        elif ! grep -q "^CLOCKS PASS at $corner $mode$" "$log"; then
+            failed+=("$corner-$mode")
+            echo "CLOCKS FAIL: session $corner $mode ended without a verdict, see $log"
+        elif [ "$corner" = slow ] && ! grep -q "^core_clk: insertion spread .* limit .*  met$" "$log"; then
+            failed+=("$corner-$mode")
+            echo "CLOCKS FAIL: session $corner $mode passed without judging the core_clk insertion spread, see $log"
         fi
         if [ -z "$spef" ] && [ -f "$out/extracted.spef" ]; then
             spef=$out/extracted.spef
@@ -40,8 +50,14 @@ for corner in $corners; do
     done
 done
 
+result=0
 if [ ${#failed[@]} -gt 0 ]; then
     echo "CLOCKS FAIL in ${failed[*]}"
-    exit 1
+    result=1
 fi
-echo "CLOCKS PASS at every corner and mode"
+if [ $spread_judged -eq 0 ]; then
+    echo "CLOCKS FAIL: no session judged the core_clk insertion spread at slow (corners: $corners, modes: $modes)"
+    result=1
+fi
+[ $result -eq 0 ] && echo "CLOCKS PASS at every corner and mode"
+exit $result
