@@ -75,13 +75,14 @@ own-checks:
 
 # HAND-OFF VIEWS
 # The views take sign-off's SPEF of each corner, so they need a sign-off run on
-# the same database. The view checks must also reject a fast model from a
-# two-corner session, an abstract that keeps the reserved-track obstructions,
-# a SPEF with a net that the database does not have and an abstract whose
-# straps are wider than drawn.
+# the same database. The view checks must also reject a fast model of either
+# mode from a two-corner session, a shift model without scan input arcs, an
+# abstract that keeps the reserved-track obstructions, a SPEF with a net that
+# the database does not have and an abstract whose straps are wider than drawn.
 views:
 	scripts/handoff/views.sh $(FINAL_ODB)
 	tests/cases/views_wrong_corner.sh
+	tests/cases/views_missing_scan_arcs.sh
 	tests/cases/views_kept_obstructions.sh
 	tests/cases/views_unmapped_name.sh
 	tests/cases/views_wide_straps.sh

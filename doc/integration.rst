@@ -29,9 +29,9 @@ ends with ``VIEWS PASS`` or ``VIEWS FAIL``. Its figures are kept in
    * - abstract
      - ``garwolin_vdi.lef``
      - outline, pins and obstructions, described below
-   * - timing model
-     - ``lib/garwolin_vdi_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - one Liberty cell ``garwolin_vdi`` per corner, functional mode
+   * - timing models
+     - ``lib/garwolin_vdi_slow.lib``, ``_typ.lib``, ``_fast.lib`` and ``lib/garwolin_vdi_shift_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - one Liberty cell ``garwolin_vdi`` per mode and corner, described below
    * - netlist
      - ``garwolin_vdi.v``, ``garwolin_vdi_power.v``
      - without fill cells and supplies, and with every cell and the supply pins
@@ -49,16 +49,10 @@ ends with ``VIEWS PASS`` or ``VIEWS FAIL``. Its figures are kept in
      - the manufacturability rule scripts and the track grid
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
--40 C, SRAMs at -55 C). Each timing model is written in an OpenROAD session of
-its own with only that corner's Liberty loaded. With two corners in one session
-the fast model takes the slow corner's clock-to-output, which hides hold misses
-at the chip. The model is written from the functional SDC without its
-``set_driving_cell``, because ``write_timing_model`` would otherwise add the
-clock port's driver to every arc, and the chip's own driver is counted by the
-chip.
+-40 C, SRAMs at -55 C).
 
 The SPEF of each corner is sign-off's extraction of that corner, and the
-timing model of the corner is written with it. ``make signoff`` writes these
+timing models of the corner are written with it. ``make signoff`` writes these
 files from the same database just before the views. A views run stops if a
 corner's file is missing or older than the database. The three files differ
 only in their capacitance unit (1.12 pF at slow, 1 pF at typical and 0.88 pF
@@ -80,13 +74,16 @@ The checks of a views run are:
 
 - the LEF has every port of the database with its direction, layer and shapes, the die size, no shape on TopMetal2, and every Metal4 and Metal5 supply strap exactly as the database draws it;
 - every reserved track is open, which means that each obstruction and pin shape of the LEF keeps the spacing of the technology LEF's table from a 0.20 um wire on the track, taken at the width of the wider of the two and their run side by side;
-- each Liberty view has every port, with setup and hold arcs from ``core_clk`` on the pixel inputs and from ``ahb_hclk`` on the AHB inputs, and clock-to-output arcs on the result and AHB outputs;
-- at every load, the fast view's clock-to-output and clock tree path are below 80% of the slow view's, and the typical view's lie between the two.
+- each functional Liberty view has every port, with setup and hold arcs from ``core_clk`` on the pixel inputs and from ``ahb_hclk`` on the AHB inputs, and clock-to-output arcs on the result and AHB outputs;
+- each shift Liberty view has every port, with setup and hold arcs on every ``scan_in`` and a clock-to-output arc on every ``scan_out``, from either clock;
+- in each mode and at every load, the fast view's clock-to-output and clock tree path are below 80% of the slow view's, and the typical view's lie between the two.
 
 A view that cannot be written or read fails the run, and so does a spacing
-rule of Metal4 or Metal5 that the LEF check cannot read. Four test cases show
+rule of Metal4 or Metal5 that the LEF check cannot read. Five test cases show
 that the checks reject bad views. ``tests/cases/views_wrong_corner.sh`` writes
-a fast model in a session with the slow corner also loaded,
+a fast model of each mode in a session with the slow corner also loaded,
+``tests/cases/views_missing_scan_arcs.sh`` gives the shift check a functional
+model, whose scan inputs have no arcs,
 ``tests/cases/views_kept_obstructions.sh`` writes an abstract that keeps the
 flow's reserved-track obstructions, and ``tests/cases/views_unmapped_name.sh``
 gives the name map one tree net that the database does not have.
@@ -94,107 +91,60 @@ gives the name map one tree net that the database does not have.
 abstract by 0.03 um on each side. The reserved wire beside it is then 0.22 um
 away, which the minimum spacing of 0.21 um allows and the table does not.
 
+Timing models
+-------------
+
+Each mode has a timing model of its own, since the two modes hold
+``test_mode`` and ``scan_en`` at opposite values. The chip loads the model of
+the mode that it times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - model in ``lib/``
+     - mode
+     - corners
+     - covers
+   * - ``garwolin_vdi_slow.lib``, ``garwolin_vdi_typ.lib``, ``garwolin_vdi_fast.lib``
+     - func, from ``sdc/func.sdc``
+     - slow, typical, fast
+     - The pixel, result and AHB ports and ``core_rst_n``. ``test_mode``, ``scan_en`` and ``scan_in`` are held low and have no arcs.
+   * - ``garwolin_vdi_shift_slow.lib``, ``garwolin_vdi_shift_typ.lib``, ``garwolin_vdi_shift_fast.lib``
+     - shift, from ``sdc/shift.sdc``
+     - slow, typical, fast
+     - Setup and hold of ``scan_in`` and the clock-to-output of ``scan_out`` at 25 MHz, with ``test_mode`` and ``scan_en`` held high. The other ports are timed as the shift SDC has them.
+
+In the shift models ``scan_in[7]`` has its arcs from ``ahb_hclk``, because
+chain 7 starts on ``ahb_hclk`` flops, and the other scan inputs have theirs
+from ``core_clk``. Every ``scan_out`` is launched by a ``core_clk`` flop.
+Capture (``test_mode`` high, ``scan_en`` low) is not a mode of the block's SDC
+and has no model.
+
+Each model is written in an OpenROAD session of its own with only that
+corner's Liberty loaded, so six sessions write the six models. With two
+corners in one session the fast model takes the slow corner's
+clock-to-output, which hides hold misses at the chip. A model is written from
+its mode's SDC without ``set_driving_cell``, because ``write_timing_model``
+would otherwise add the clock port's driver to every arc, and the chip's own
+driver is counted by the chip.
+
 Outline and pins
 ----------------
 
-The outline was fixed at RTL freeze (run 03) and is unchanged in the abstract of
-run 18. The die is 2,797.2 x 1,398.6 um with its origin at (0, 0), its lower left
-corner, and the core is 2,721.6 x 1,360.8 um from (33.6, 18.9). ``make views``
-prints the size and the pins of the database it reads.
+The outline was fixed at RTL freeze (run 03) and has not changed since. The
+die is 2,797.2 x 1,398.6 um with its origin at (0, 0), its lower left corner,
+and the core is 2,721.6 x 1,360.8 um from (33.6, 18.9). ``make views`` prints
+the size and the pins of the database it reads.
 
 Every signal pin is 0.20 um wide and 1.0 um deep and touches the die edge. The
 positions below are pin centres, x along the bottom edge and y along the sides.
 Within a bus the bits run from bit 0 upward, left to right on the bottom edge and
 bottom to top on the sides.
 
-.. list-table:: Pins in the abstract of run 18
-   :header-rows: 1
-   :widths: 12 46 9 11 11 11
-
-   * - edge, layer
-     - ports
-     - pins
-     - first (um)
-     - last (um)
-     - pitch (um)
-   * - bottom, Metal2
-     - ``pix_data[47:0]`` (lanes 0 to 3)
-     - 48
-     - 1,175.04
-     - 1,287.84
-     - 2.40
-   * - bottom, Metal2
-     - ``pix_valid``, ``pix_sop``, ``pix_tag[4:0]``, ``core_clk``, ``pix_tag[11:5]``
-     - 15
-     - 1,290.24
-     - 1,323.84
-     - 2.40
-   * - bottom, Metal2
-     - ``pix_data[95:48]`` (lanes 4 to 7)
-     - 48
-     - 1,326.24
-     - 1,439.04
-     - 2.40
-   * - bottom, Metal2
-     - ``core_rst_n``
-     - 1
-     - 1,441.44
-     -
-     -
-   * - bottom, Metal2
-     - ``res_valid``, ``res_beat[1:0]``, ``res_pos[7:0]``, ``res_data[63:0]``
-     - 75
-     - 1,443.84
-     - 1,621.44
-     - 2.40
-   * - left, Metal3
-     - ``ahb_hclk``, ``ahb_hresetn``, ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``
-     - 10
-     - 908.88
-     - 920.22
-     - 1.26
-   * - left, Metal3
-     - ``ahb_haddr[15:0]``
-     - 16
-     - 921.48
-     - 940.38
-     - 1.26
-   * - left, Metal3
-     - ``ahb_hwdata[31:0]``
-     - 32
-     - 941.64
-     - 980.70
-     - 1.26
-   * - left, Metal3
-     - ``ahb_hreadyout``, ``ahb_hresp``
-     - 2
-     - 981.96
-     - 983.22
-     - 1.26
-   * - left, Metal3
-     - ``ahb_hrdata[31:0]``
-     - 32
-     - 984.48
-     - 1,023.54
-     - 1.26
-   * - right, Metal3
-     - ``test_mode``, ``scan_en``
-     - 2
-     - 955.50
-     - 956.76
-     - 1.26
-   * - right, Metal3
-     - ``scan_in[7:0]``
-     - 8
-     - 958.02
-     - 966.84
-     - 1.26
-   * - right, Metal3
-     - ``scan_out[7:0]``
-     - 8
-     - 968.10
-     - 976.92
-     - 1.26
+.. include:: integration_tables.rst
+   :start-after: .. pins table
+   :end-before: .. end of pins table
 
 The bottom edge holds 187 pins at one pitch with no gap between groups, in the
 order of ``pin_order``, with ``core_clk`` at x = 1,307.04 um. The side pins are
@@ -214,36 +164,25 @@ and 27 for VSS. Each stripe is 4.0 um wide and runs vertically over the whole
 core, from y = 18.68 to 1,379.92 um. VSS and VDD stripes alternate 50.4 um
 apart, so the stripes of one net are 100.8 um apart.
 
-.. list-table:: Supply stripes in the abstract of run 18
-   :header-rows: 1
-   :widths: 16 16 22 22 24
-
-   * - net
-     - stripes
-     - first centre x (um)
-     - last centre x (um)
-     - pitch (um)
-   * - VSS
-     - 27
-     - 53.6
-     - 2,674.4
-     - 100.8
-   * - VDD
-     - 27
-     - 104.0
-     - 2,724.8
-     - 100.8
+.. include:: integration_tables.rst
+   :start-after: .. supplies table
+   :end-before: .. end of supplies table
 
 The chip's grid meets them from TopMetal2 through TopVia2. TopMetal2 runs
 horizontally in the kit, so every chip strap that crosses the block between
 y = 18.68 and 1,379.92 um lands on all 54 stripes. Every stripe must be
 connected, with crossings spread along its length.
 
-Sign-off measured the block's static IR drop with every stripe held at the
-ideal supply over its whole length (run 18: 2.39 mV on VDD and 2.32 mV on VSS,
-0.20%). The chip's drop down to the stripes, and along them between its
-crossings, adds to that figure, so the 3% of the specification is shared
-between the chip and the block.
+Sign-off measures the block's static IR drop with every stripe held at the
+ideal supply over its whole length.
+
+.. include:: integration_tables.rst
+   :start-after: .. IR drop table
+   :end-before: .. end of IR drop table
+
+The chip's drop down to the stripes, and along them between its crossings,
+adds to these figures, so the 3% of the specification is shared between the
+chip and the block.
 
 Routing over the block
 ----------------------
@@ -427,62 +366,27 @@ needs after the block's pin before its next clock edge. The minimum of 0.0 ns
 means that the chip may change an input right at the clock edge.
 
 ``core_rst_n`` has no hold check and a bound of 9.5 ns on its delay from the
-pin. The timing model still gives it a setup arc to ``core_clk``, so the chip's
-constraints must bound it and cut its hold as the block's SDC does.
-``ahb_hresetn`` is timed as an AHB input, with setup and hold arcs to
-``ahb_hclk``.
+pin. The timing models still give it a setup arc to ``core_clk``, and the
+shift models one to ``ahb_hclk`` as well, so the chip's constraints must bound
+it and cut its hold as the block's SDC does. ``ahb_hresetn`` is timed as an
+AHB input, with setup and hold arcs to ``ahb_hclk``.
 
-The timing model is written in functional mode. ``test_mode``, ``scan_en`` and
-``scan_in`` are held by case analysis there and have no arcs. Shift mode is
-timed at the chip from the netlist, the SPEF and ``sdc/shift.sdc``. The model
-also lists VDD and VSS as plain input pins with no arcs, as OpenROAD writes
-them.
+The functional models hold ``test_mode``, ``scan_en`` and ``scan_in`` by case
+analysis, so these ports have no arcs there. The shift models give
+``scan_in`` and ``scan_out`` their arcs at 25 MHz (section Timing models).
+Every model also lists VDD and VSS as plain input pins with no arcs, as
+OpenROAD writes them.
 
-Sign-off of run 18 met every budget. The table gives the worst slack of each
-group against its budget, setup at the slow corner and hold at the fast
-corner, in the mode named. For ``ahb_hresetn`` the checks are recovery and
-removal.
+The table gives the worst slack of each group against its budget in the
+sign-off of the run named, setup at the slow corner and hold at the fast
+corner, in the mode named. For ``ahb_hresetn`` the checks are recovery and removal.
+Sign-off lists one path for each endpoint, its worst, so the figure of an
+input group is the worst of the endpoints whose worst path starts at that
+group.
 
-.. list-table:: Port timing in the sign-off of run 18
-   :header-rows: 1
-   :widths: 24 10 33 33
-
-   * - ports
-     - mode
-     - worst setup slack, slow (ns)
-     - worst hold slack, fast (ns)
-   * - pixel inputs
-     - func
-     - 1.793 (``pix_sop`` at the E1 clock gate)
-     - 0.241 (``pix_valid``)
-   * - result outputs
-     - func
-     - 2.981 (``res_data[19]``)
-     - 0.139 (``res_data[52]``)
-   * - AHB inputs
-     - func
-     - 8.696 (``ahb_htrans[1]``)
-     - 0.138 (``ahb_haddr[3]``)
-   * - ``ahb_hresetn``
-     - func
-     - 8.228
-     - 0.342
-   * - AHB outputs
-     - func
-     - 9.652 (``ahb_hrdata[7]``)
-     - 0.152 (``ahb_hrdata[25]``)
-   * - ``scan_in``
-     - shift
-     - 19.891 (``scan_in[7]``)
-     - 0.140 (``scan_in[1]``)
-   * - ``scan_out``
-     - shift
-     - 21.589 (``scan_out[7]``)
-     - 0.327 (``scan_out[0]``)
-   * - ``core_rst_n`` (9.5 ns bound)
-     - func, shift
-     - 6.533 in func, 0.726 in shift
-     -
+.. include:: integration_tables.rst
+   :start-after: .. port timing table
+   :end-before: .. end of port timing table
 
 In shift mode ``test_mode`` is high and ``core_rst_n`` reaches the core's
 synchronous reset logic without the synchroniser. That path is the tightest of
@@ -512,54 +416,16 @@ bisection of the placement, and each region is walked in bands starting from
 the end nearest its ``scan_in`` pin. No chain ends on a synchroniser's first
 stage, so no ``scan_out`` reads one.
 
-The stitch writes the order of every chain to a chain file, which the views carry as
-``scan_chains.tsv``. The
-lengths below come from that file as written at the placement of run 08's flow.
-The ECO of run 12 and the fillers of run 13 kept them, and the scan shift check
-traced the same order from the final database of run 12.
+The stitch writes the order of every chain to a chain file, which the views
+carry as ``scan_chains.tsv``. The table below comes from that file, which must
+agree flop for flop with the order that the scan shift check traces from the
+final database.
 
-.. list-table:: Scan chains of run 08, kept in run 13
-   :header-rows: 1
-   :widths: 10 30 12 48
+.. include:: integration_tables.rst
+   :start-after: .. scan chains table
+   :end-before: .. end of scan chains table
 
-   * - chain
-     - ports
-     - length
-     - flops
-   * - 0
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 463
-     - ``core_clk``
-   * - 1
-     - ``scan_in[1]``, ``scan_out[1]``
-     - 463
-     - ``core_clk``
-   * - 2
-     - ``scan_in[2]``, ``scan_out[2]``
-     - 463
-     - ``core_clk``
-   * - 3
-     - ``scan_in[3]``, ``scan_out[3]``
-     - 463
-     - ``core_clk``
-   * - 4
-     - ``scan_in[4]``, ``scan_out[4]``
-     - 462
-     - ``core_clk``
-   * - 5
-     - ``scan_in[5]``, ``scan_out[5]``
-     - 462
-     - ``core_clk``
-   * - 6
-     - ``scan_in[6]``, ``scan_out[6]``
-     - 462
-     - ``core_clk``
-   * - 7
-     - ``scan_in[7]``, ``scan_out[7]``
-     - 462
-     - 103 ``ahb_hclk``, the lockup latch, then 359 ``core_clk``
-
-The chains differ by one flop, well inside the 10% of the specification.
+The specification allows the chains to differ by 10%.
 Chain 7 takes every ``ahb_hclk`` flop first, and its core flops come from the
 region on the side of the ``ahb_hclk`` flops. After the last ``ahb_hclk`` flop
 (``u_ahb_slave/host_address[0]``) the chain passes the lockup latch
@@ -600,17 +466,21 @@ The order can be read from ``scan_chains.tsv`` of the views, or traced from the
 netlist from each ``scan_out`` back to its ``scan_in`` by
 ``checks/scan_shift/trace_chains.py``.
 
-Checks on the views of run 18
------------------------------
+Checks on the views
+-------------------
 
-The views of run 18 were written into ``build/views`` by ``make signoff`` from
+``make signoff`` writes the views into ``build/views`` from
 ``build/flow/results/ihp-sg13g2/garwolin_vdi/eco/6_final.odb``, with sign-off's
-extraction of each corner mapped to the database's names. The run ended in
-``VIEWS PASS``.
+extraction of each corner mapped to the database's names, and the views run
+ends in ``VIEWS PASS`` or ``VIEWS FAIL``. The table gives the checks of one
+such run.
 
-- The LEF check passed: 187 pins on the bottom edge, 92 on the left and 18 on the right, 27 VDD and 27 VSS stripes on TopMetal1, no TopMetal2 shape, all 435 Metal4 and Metal5 straps at their drawn width, and every reserved track open (Metal4 1,166 of 1,166, Metal5 667 of 667). The 4,441 reserved-track obstructions of the flow were left out.
-- The Liberty check passed on all three views, each with 299 pins and 450 arcs (304 from ``core_clk``, 146 from ``ahb_hclk``). ``ahb_htrans[0]`` reaches no cell and has no arc, since a transfer is taken on ``ahb_htrans[1]`` alone.
-- The corner comparison passed. The highest ratio of fast to slow was 0.47, on the clock tree path of ``ahb_hclk``.
+.. include:: integration_tables.rst
+   :start-after: .. views checks table
+   :end-before: .. end of views checks table
+
+``ahb_htrans[0]`` reaches no cell and has no arc in any model, since a
+transfer is taken on ``ahb_htrans[1]`` alone.
 
 Integration trial
 -----------------
@@ -675,8 +545,8 @@ undamaged views, and passes only when the trial fails for that damage.
    * - ``tests/cases/integration_moved_pin.sh``
      - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
 
-``make signoff`` of run 18 ran the trial on its views in ``build/views``
-(section Checks on the views of run 18). It ended in ``INTEGRATION PASS``.
+``make signoff`` of run 18 ran the trial on its views in ``build/views``. It
+ended in ``INTEGRATION PASS``.
 
 .. list-table:: Integration trial on the views of run 18
    :header-rows: 1
@@ -730,21 +600,47 @@ What the chip must keep
 - The chip routes over the block only on TopMetal2 and on the reserved tracks, at 0.20 um.
 - Every TopMetal1 supply stripe is connected from TopMetal2, with TopMetal2 spacing that meets TM2.bR, and the IR drop limit is shared with the block.
 - ``test_mode`` is tied low and ``scan_en`` and ``scan_in`` are held low in functional use.
+- Each mode is timed with that mode's models, the shift models with ``test_mode`` and ``scan_en`` high.
 - In scan test both clock pins are driven from one source, and ``ahb_hresetn`` is held high while the chains shift.
 - The resets meet the minimum lengths above, and the clocks and port budgets are met as given.
 - All views come from one ``make views`` run on one database.
+
+Tables from a run
+-----------------
+
+The tables of pins, supply stripes, IR drop, port timing, scan chains and
+the checks on the views are written into ``doc/integration_tables.rst`` by
+``scripts/handoff/notes_tables.py`` from the results of one finished run, and
+their titles name that run. After ``make signoff`` the script is run from the
+project's root::
+
+    openroad -python -exit scripts/handoff/notes_tables.py -- --run "run N"
+
+It reads the abstract and the summary of the views in ``build/views``,
+sign-off's IR reports and its timing of each mode at the slow and fast corners
+in ``build/signoff/garwolin_vdi``, the chain file ``build/scan/chains.tsv`` and
+the final database. It writes nothing when these do not come from one
+database:
+
+- sign-off must have read the database given, by the digest in its ``report.json``;
+- the summary of the views must name the same database, and the abstract must be newer than it;
+- the chain file must equal the order that the scan shift check traced from the database (``build/scan/shift/traced_chains.tsv``), which must be newer than the database.
+
+It also stops on a pin that lies in no row of the pin table, a port group
+without a timed path and a report line that it cannot read. The generated
+file is committed with the notes and written again rather than edited.
 
 What was not run
 ----------------
 
 These notes rest on the following estimates and gaps:
 
-- The release database is that of run 22 (``SIGNOFF PASS``, every own check passing, the clock trunk rule at 0). The clock insertion table and the integration trial's figures below are from run 22; the tables of pins, supply stripes, IR by rail, port timing by group and the views' checks are from run 18, whose floorplan, pins and grid are the same, and were not measured again on run 22. The chain lengths are from run 08, kept since. The split of the mapped SPEF names into nets and buffers is from run 13.
+- The release database is that of run 22 (``SIGNOFF PASS``, every own check passing, the clock trunk rule at 0). The clock insertion table and the integration trial's figures below are from run 22. The generated tables name their own run (section Tables from a run). The split of the mapped SPEF names into nets and buffers is from run 13.
 - Run 22 took the flow results of the probe of run 20, whose flow stages are those of its commit, and ran the ECO, sign-off, the own checks and the views. Run 23, one ``make signoff`` of that commit from a clean clone, gave the same final DEF and netlist byte for byte, ``SIGNOFF PASS`` and every own check passing; its views are those that the release hands off.
 - The trial on the views of run 22: pixel setup slack 2.122 ns and result setup slack 3.039 ns at slow, pixel hold 0.293 ns and result hold 0.149 ns at fast, against the mean arrivals of 2.084 ns and 0.967 ns.
 - The power of run 18 (40.3 mW) comes from activity without cell delays, which leaves out glitch power.
 - DRC and LVS treat the SRAM macros as black boxes, and DRC density was not checked.
 - Equivalence was proven with ``scan_en`` low only, without comparing ``scan_out``, and 25 of its 13,481 compare points rest on 20,000 random cycles. The crossing check did not search shift mode and checks structure only.
-- The timing model covers functional mode only. The integration trial times the pixel and result ports alone, against a row of pins that stands in for the frame receiver.
+- The timing models cover functional and shift mode, and capture has none. The shift models are checked like the functional ones, but no trial times the scan ports with them. The integration trial times the pixel and result ports alone, with the functional models, against a row of pins that stands in for the frame receiver.
 - The scan shift check ran on the final database of run 18 in a functional simulation, without the cells' timing. Capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and no test patterns were generated.
 - The four-state reset check and the floorplan and scan target check ran on the final netlist and database of run 18.

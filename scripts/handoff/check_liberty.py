@@ -5,15 +5,23 @@ import sys
 
 import liberty
 
-# PORT GROUPS
-# pattern, direction, clock, timing types that each matching port must have
-EXPECTED = [
-    ("pix_*", "input", "core_clk", {"setup_rising", "hold_rising"}),
-    ("res_*", "output", "core_clk", {"rising_edge"}),
-    ("ahb_*", "input", "ahb_hclk", {"setup_rising", "hold_rising"}),
-    ("ahb_*", "output", "ahb_hclk", {"rising_edge"}),
-]
+# PORT GROUPS BY MODE
+# pattern, direction, clocks, timing types that each matching port must have
+# from one of the clocks. In shift the two clocks are one synchronous pair,
+# and chain 7 starts on ahb_hclk flops, so a scan port may take either.
 CLOCKS = ["core_clk", "ahb_hclk"]
+EXPECTED = {
+    "func": [
+        ("pix_*", "input", ["core_clk"], {"setup_rising", "hold_rising"}),
+        ("res_*", "output", ["core_clk"], {"rising_edge"}),
+        ("ahb_*", "input", ["ahb_hclk"], {"setup_rising", "hold_rising"}),
+        ("ahb_*", "output", ["ahb_hclk"], {"rising_edge"}),
+    ],
+    "shift": [
+        ("scan_in*", "input", CLOCKS, {"setup_rising", "hold_rising"}),
+        ("scan_out*", "output", CLOCKS, {"rising_edge"}),
+    ],
+}
 LOAD_PF = 0.010  # the SDC's set_load on every output
 
 
@@ -36,7 +44,7 @@ def read_ports(path):
     return ports
 
 
-def check(path, ports):
+def check(path, ports, expected):
     faults = []
     _, cell = liberty.single_cell(path)
     if cell.name() != "garwolin_vdi":
@@ -65,14 +73,15 @@ def check(path, ports):
             faults.append(f"no arc from {clock}")
 
     # A port that reaches no cell (an unread input) has no arc to check.
-    for pattern, direction, clock, required in EXPECTED:
+    for pattern, direction, clocks, required in expected:
         for name, (port_direction, use, connections) in ports.items():
             if not connections:
                 continue
             if fnmatch.fnmatchcase(name, pattern) and port_direction == direction and name not in CLOCKS:
-                missing = required - kinds.get((name, clock), set())
-                if name in pins and missing:
-                    faults.append(f"{name} has no {', '.join(sorted(missing))} arc from {clock}")
+                found = [kinds.get((name, clock), set()) for clock in clocks]
+                if name in pins and not any(required <= kinds_found for kinds_found in found):
+                    missing = required - set.union(*found) or required
+                    faults.append(f"{name} has no {', '.join(sorted(missing))} arc from {' or '.join(clocks)}")
 
     latencies = {}
     for clock in CLOCKS:
@@ -102,6 +111,7 @@ def check(path, ports):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--mode", choices=sorted(EXPECTED), default="func")
     parser.add_argument("--ports", required=True)
     parser.add_argument("views", nargs="+")
     options = parser.parse_args()
@@ -117,7 +127,7 @@ def main():
         print(f"ports that reach no cell: {' '.join(unconnected)}")
     for path in options.views:
         try:
-            faults, total, arcs, latencies, outputs, count = check(path, ports)
+            faults, total, arcs, latencies, outputs, count = check(path, ports, EXPECTED[options.mode])
         except (OSError, liberty.LibertyError, KeyError, ValueError) as error:
             faults, total, arcs, latencies, outputs, count = [f"cannot read: {error}"], 0, {}, {}, {}, 0
         print(f"{path}: {count} pins, {total} arcs, "
@@ -133,9 +143,9 @@ def main():
         failed += bool(faults)
 
     if failed:
-        print(f"LIBERTY FAIL: {failed} of {len(options.views)} views")
+        print(f"LIBERTY FAIL: {failed} of {len(options.views)} {options.mode} views")
         return 1
-    print(f"LIBERTY PASS: {len(options.views)} views")
+    print(f"LIBERTY PASS: {len(options.views)} {options.mode} views")
     return 0
 
 

@@ -1,4 +1,5 @@
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 
 # ONE CORNER
 # Only this corner's Liberty is loaded. With two corners in one session the
@@ -76,15 +77,21 @@ if {[llength $missing] || ([llength $partial] && $::env(VIEWS_TRIAL) ne "1")} {
 }
 
 # CONSTRAINTS
-# The functional SDC without its driving cells. write_timing_model would
-# count the clock port's driver into every arc, and the chip adds its own.
+# The mode's SDC without its driving cells. write_timing_model would count
+# the clock port's driver into every arc, and the chip adds its own.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 
-# The port budgets count from these.
+# The port budgets count from these. The integration trial reads the
+# functional lines, which name the corner alone.
+set label $corner
+if {$mode ne "func"} {
+    set label "$mode $corner"
+}
 foreach clock {core_clk ahb_hclk} {
-    puts [format "mean clock arrival %s %s: %.3f ns" $corner $clock [mean_clock_arrival $clock]]
+    puts [format "mean clock arrival %s %s: %.3f ns" $label $clock [mean_clock_arrival $clock]]
 }
 
-write_timing_model -library_name garwolin_vdi_$corner -cell_name garwolin_vdi $::env(VIEWS_LIBERTY)
-puts "timing model $corner written to $::env(VIEWS_LIBERTY)"
+set library [file rootname [file tail $::env(VIEWS_LIBERTY)]]
+write_timing_model -library_name $library -cell_name garwolin_vdi $::env(VIEWS_LIBERTY)
+puts "timing model $label written to $::env(VIEWS_LIBERTY)"

@@ -49,10 +49,23 @@ corners="slow sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C
 typ sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C typ_1p20V_25C
 fast sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C"
 
-grep -v "set_driving_cell" flow/constraints/func.sdc >"$out/work/model.sdc"
-if grep -q "set_driving_cell" "$out/work/model.sdc"; then
-    fail "set_driving_cell is still in $out/work/model.sdc"
-fi
+# One model a mode and corner, each from the mode's SDC without its driving
+# cells. The functional models keep the plain names, which the integration
+# trial reads.
+modes="func shift"
+view_name() {
+    if [ "$1" = func ]; then
+        echo "garwolin_vdi_$2"
+    else
+        echo "garwolin_vdi_$1_$2"
+    fi
+}
+for mode in $modes; do
+    grep -v "set_driving_cell" "flow/constraints/$mode.sdc" >"$out/work/model_$mode.sdc"
+    if grep -q "set_driving_cell" "$out/work/model_$mode.sdc"; then
+        fail "set_driving_cell is still in $out/work/model_$mode.sdc"
+    fi
+done
 
 sram_lib=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 while read -r corner stdcell sram_suffix signoff_corner; do
@@ -82,11 +95,15 @@ while read -r corner stdcell sram_suffix signoff_corner; do
         [ "${PIPESTATUS[0]}" -eq 0 ] || fail "the names of $signoff_spef do not map to $database"
     fi
 
-    VIEWS_DB=$database VIEWS_CORNER=$corner VIEWS_LIBS=$libraries VIEWS_SPEF=$spef VIEWS_TRIAL=$trial \
-        VIEWS_SDC=$out/work/model.sdc VIEWS_LIBERTY=$out/lib/garwolin_vdi_$corner.lib \
-        run_openroad "$out/work/timing_$corner.log" scripts/handoff/timing_model.tcl \
-        || fail "timing model $corner, see $out/work/timing_$corner.log"
-    grep -E "^(mean clock arrival|drivers)" "$out/work/timing_$corner.log" | tee -a "$summary"
+    for mode in $modes; do
+        log=$out/work/timing_${mode}_$corner.log
+        VIEWS_DB=$database VIEWS_CORNER=$corner VIEWS_MODE=$mode VIEWS_LIBS=$libraries VIEWS_SPEF=$spef \
+            VIEWS_TRIAL=$trial VIEWS_SDC=$out/work/model_$mode.sdc \
+            VIEWS_LIBERTY=$out/lib/$(view_name "$mode" "$corner").lib \
+            run_openroad "$log" scripts/handoff/timing_model.tcl \
+            || fail "timing model $mode $corner, see $log"
+        grep -E "^(mean clock arrival|drivers)" "$log" | tee -a "$summary"
+    done
 done <<<"$corners"
 
 # COPIES
@@ -121,12 +138,16 @@ if [ $lef_status -ne 0 ]; then
     status=1
 fi
 
-python3 scripts/handoff/check_liberty.py --ports "$out/work/ports.tsv" "$out"/lib/garwolin_vdi_{slow,typ,fast}.lib \
-    | tee -a "$summary"
-[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+for mode in $modes; do
+    python3 scripts/handoff/check_liberty.py --mode "$mode" --ports "$out/work/ports.tsv" \
+        "$out/lib/$(view_name "$mode" slow).lib" "$out/lib/$(view_name "$mode" typ).lib" \
+        "$out/lib/$(view_name "$mode" fast).lib" | tee -a "$summary"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
 
-python3 scripts/handoff/compare_corners.py "$out"/lib/garwolin_vdi_{fast,typ,slow}.lib | tee -a "$summary"
-[ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+    python3 scripts/handoff/compare_corners.py "$out/lib/$(view_name "$mode" fast).lib" \
+        "$out/lib/$(view_name "$mode" typ).lib" "$out/lib/$(view_name "$mode" slow).lib" | tee -a "$summary"
+    [ "${PIPESTATUS[0]}" -eq 0 ] || status=1
+done
 
 for view in garwolin_vdi.lef garwolin_vdi.v garwolin_vdi_power.v pin_order; do
     [ -s "$out/$view" ] || { echo "VIEWS FAIL: $out/$view is empty" | tee -a "$summary"; status=1; }

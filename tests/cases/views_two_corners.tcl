@@ -13,4 +13,5 @@ read_spef -corner fast $::env(VIEWS_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -scene fast -library_name garwolin_vdi_fast -cell_name garwolin_vdi $::env(VIEWS_LIBERTY)
+set library [file rootname [file tail $::env(VIEWS_LIBERTY)]]
+write_timing_model -scene fast -library_name $library -cell_name garwolin_vdi $::env(VIEWS_LIBERTY)

@@ -15,7 +15,7 @@ fail() {
 # INPUTS FROM THE LAST VIEWS RUN
 database=$(sed -n 's/^database //p' "$views/summary.txt" 2>/dev/null)
 [ -n "$database" ] && [ -f "$database" ] || fail "no views run found in $views; run scripts/handoff/views.sh first"
-for view in fast typ slow; do
+for view in {,shift_}{fast,typ,slow}; do
     [ -f "$views/lib/garwolin_vdi_$view.lib" ] || fail "$views/lib/garwolin_vdi_$view.lib not found"
 done
 spef=$views/spef/garwolin_vdi_fast.spef
@@ -31,21 +31,30 @@ while read -r macro; do
     fast_libs="$fast_libs $sram_lib/${macro}_fast_1p32V_m55C.lib"
 done <"$views/work/macros.txt"
 
-# FAST VIEW FROM A TWO-CORNER SESSION
-VIEWS_DB=$database VIEWS_SLOW_LIBS=$slow_libs VIEWS_FAST_LIBS=$fast_libs VIEWS_SPEF=$spef \
-    VIEWS_SDC=$views/work/model.sdc VIEWS_LIBERTY=$out/garwolin_vdi_fast.lib \
-    timeout 3600 openroad -exit -no_init -threads "${VIEWS_THREADS:-2}" tests/cases/views_two_corners.tcl \
-    >"$out/two_corners.log" 2>&1 || fail "two-corner session, see $out/two_corners.log"
+# FAST VIEWS FROM TWO-CORNER SESSIONS
+# One for each mode. The check must pass the real views of the mode and
+# reject the view from the shared session.
+for mode in func shift; do
+    prefix=garwolin_vdi_
+    [ "$mode" = func ] || prefix=garwolin_vdi_${mode}_
+    sdc=$views/work/model_$mode.sdc
+    [ -f "$sdc" ] || fail "$sdc not found"
 
-# THE CHECK MUST PASS THE REAL VIEWS AND REJECT THIS ONE
-python3 scripts/handoff/compare_corners.py "$views"/lib/garwolin_vdi_{fast,typ,slow}.lib >"$out/good.log"
-good=$?
-python3 scripts/handoff/compare_corners.py "$out/garwolin_vdi_fast.lib" "$views"/lib/garwolin_vdi_{typ,slow}.lib >"$out/bad.log"
-bad=$?
-cat "$out/bad.log" | head -n 5
-tail -n 1 "$out/bad.log"
+    VIEWS_DB=$database VIEWS_SLOW_LIBS=$slow_libs VIEWS_FAST_LIBS=$fast_libs VIEWS_SPEF=$spef \
+        VIEWS_SDC=$sdc VIEWS_LIBERTY=$out/${prefix}fast.lib \
+        timeout 3600 openroad -exit -no_init -threads "${VIEWS_THREADS:-2}" tests/cases/views_two_corners.tcl \
+        >"$out/two_corners_$mode.log" 2>&1 || fail "two-corner session in $mode, see $out/two_corners_$mode.log"
 
-[ $good -eq 0 ] || fail "the check rejects the views of one corner a session, see $out/good.log"
-[ $bad -ne 0 ] || fail "the check accepts a fast view written with the slow corner loaded"
-grep -q "cannot read" "$out/bad.log" && fail "the check could not read the two-corner view"
-echo "VIEWS CASE PASS: the fast view from a two-corner session is rejected"
+    python3 scripts/handoff/compare_corners.py "$views/lib/${prefix}"{fast,typ,slow}.lib >"$out/good_$mode.log"
+    good=$?
+    python3 scripts/handoff/compare_corners.py "$out/${prefix}fast.lib" "$views/lib/${prefix}"{typ,slow}.lib \
+        >"$out/bad_$mode.log"
+    bad=$?
+    head -n 5 "$out/bad_$mode.log"
+    tail -n 1 "$out/bad_$mode.log"
+
+    [ $good -eq 0 ] || fail "the check rejects the $mode views of one corner a session, see $out/good_$mode.log"
+    [ $bad -ne 0 ] || fail "the check accepts a fast $mode view written with the slow corner loaded"
+    grep -q "cannot read" "$out/bad_$mode.log" && fail "the check could not read the two-corner $mode view"
+done
+echo "VIEWS CASE PASS: the fast views of both modes from a two-corner session are rejected"
