@@ -32,3 +32,36 @@ dict for {name entry} $plan {
     set strip [odb::dbBlockage_create $block [$box xMin] $low [$box xMax] $high]
     $strip setSoft
 }
+
+# BEHIND THE ACCUMULATORS
+# Global placement put part of each accumulator datapath, and the clock gate of
+# its capture registers, in the strip behind the macro, so that their nets and
+# the clock branch ran round the 785 um macro to the pins (runs 22 and 23). A
+# soft blockage keeps global placement out of that strip, except for a band in
+# front of the facing mask macro's pin strip, which its pin logic needs, and
+# except for the AHB slave's area at the left edge behind A0, beside the AHB
+# pins.
+set band [track_grid::dbu $macro_plan::mask_band]
+set host [track_grid::dbu $macro_plan::host_width]
+foreach {acc mask} {A0 M0 A1 M2 A2 M1 A3 M3} {
+    set box [[lindex [dict get $plan $acc] 0] getBBox]
+    set mask_box [[lindex [dict get $plan $mask] 0] getBBox]
+    if {[$mask_box yMin] > [$box yMax]} {
+        set low [expr {[$box yMax] + $halo}]
+        set high [expr {[$mask_box yMin] - $halo - $depth - $band}]
+    } else {
+        set low [expr {[$mask_box yMax] + $halo + $depth + $band}]
+        set high [expr {[$box yMin] - $halo}]
+    }
+    set x_low [$box xMin]
+    if {$acc eq "A0"} {
+        set x_low [expr {[$box xMin] + $host}]
+    }
+    if {$high - $low < [track_grid::dbu 10.0]} {
+        error "no strip behind $acc left for a blockage"
+    }
+    set back [odb::dbBlockage_create $block $x_low $low [$box xMax] $high]
+    $back setSoft
+    puts [format "behind %s: soft blockage %.2f %.2f %.2f %.2f" $acc [track_grid::microns $x_low] \
+        [track_grid::microns $low] [track_grid::microns [$box xMax]] [track_grid::microns $high]]
+}

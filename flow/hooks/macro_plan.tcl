@@ -10,6 +10,8 @@ namespace eval macro_plan {
     variable channel 150.0     ;# between the pin edges of A0/A1 and of A2/A3
     variable halo 5.0          ;# rows are cut this far around every macro
     variable pin_strip 20.0    ;# soft blockage beyond the halo on the pin edge
+    variable mask_band 40.0    ;# free for a mask macro's pin logic behind an accumulator
+    variable host_width 220.0  ;# the AHB slave's area at the left edge, behind A0
     variable orientations {M0 R0 M1 MY A0 R0 A1 MX A2 MY A3 R180 M2 MX M3 R180}
 }
 
