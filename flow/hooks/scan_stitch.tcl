@@ -515,3 +515,5 @@ if {$longest > 1.1 * $shortest} {
     error "scan stitch: chains of $shortest to $longest flops are not balanced within 10%"
 }
 puts "Scan stitch: $chain_count chains of $shortest to $longest flops, order in $chain_file"
+
+source flow/hooks/pin_buffers.tcl
