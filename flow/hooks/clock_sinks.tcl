@@ -91,3 +91,52 @@ proc clock_sinks::split {} {
     }
     puts "clock sinks: $mixed nets feed tree cells and registers, [llength $added_names] of them split"
 }
+
+# REGISTERS ACROSS A MACRO FROM THEIR LEAF
+# Placement estimates price a leaf wire by its Steiner tree, straight over a
+# macro, but the route goes round it and the register ends up late by up to
+# 1 ns (run 23). A leaf buffer whose registers all lie across moves to them.
+# A register that lies across from the rest of its leaf moves next to them,
+# since it has no leaf of its own branch on that side.
+proc clock_sinks::pull_across {} {
+    source flow/eco/clock_leaves.tcl
+    set boxes [clock_leaves::macro_boxes]
+    set moved_buffers 0
+    set moved_registers 0
+    foreach leaf [clock_leaves::leaves] {
+        lassign $leaf buffer sinks loads
+        set driver [clock_leaves::centre $buffer]
+        set far {}
+        set near {}
+        foreach iterm $sinks {
+            if {[clock_leaves::across $driver [clock_leaves::centre [$iterm getInst]] $boxes]} {
+                lappend far $iterm
+            } else {
+                lappend near $iterm
+            }
+        }
+        if {![llength $far]} {
+            continue
+        }
+        if {[llength $far] == $loads} {
+            lassign [clock_leaves::mean_point $far] x y
+            $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] $y
+            incr moved_buffers
+            puts "clock sinks: [$buffer getName] moved to its [llength $far] registers across a macro"
+            continue
+        }
+        if {[llength $near]} {
+            lassign [clock_leaves::mean_point $near] x y
+        } else {
+            lassign $driver x y
+        }
+        foreach iterm $far {
+            set register [$iterm getInst]
+            $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
+            $register setPlacementStatus PLACED
+            incr moved_registers
+            puts "clock sinks: [$register getName] moved across a macro to the registers of [$buffer getName]"
+        }
+    }
+    puts "clock sinks: $moved_buffers leaf buffers and $moved_registers registers moved across a macro"
+}

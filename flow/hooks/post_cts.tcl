@@ -12,6 +12,7 @@ sram_clock::attach
 # REGISTERS ON UPPER TREE NETS
 source flow/hooks/clock_sinks.tcl
 clock_sinks::split
+clock_sinks::pull_across
 estimate_parasitics -placement
 
 # SHIFT PATHS
@@ -22,7 +23,12 @@ unset_case_analysis [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}[at_mean_arrival core_clk] 0.0 [get_ports {scan_in[*]}]
 
 # REPAIR
+# A first pass on placement parasitics, 0.05 ns above the hold limit. Repair
+# at global route takes the rest.
+set global_route_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $global_route_margin
 detailed_placement
 check_placement -verbose
 global_connect
@@ -34,3 +40,8 @@ source rules/placement_padding.tcl
 source rules/clock_trunks.tcl
 clock_trunks::align_pins $padded_masters 1
 check_placement -verbose
+
+# CLOCK INSERTION
+source flow/hooks/clock_report.tcl
+estimate_parasitics -placement
+clock_report::leaves core_clk slow cts

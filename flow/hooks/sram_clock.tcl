@@ -5,9 +5,10 @@
 # the register mean at the slow corner. The tree builder ignores latency set on
 # pins, so the offset is built this way and measured.
 #
-# Placement parasitics price the long lines higher than routing does. On run
-# 07 the routed lead was 0.03 to 0.10 ns above the estimate, so the lines aim
-# that much lower, and the report gives both.
+# Placement parasitics, at the trunk layers' resistance for every clock wire
+# (see the tree stage hook), price the register leaves below their routed
+# delay. The routed lead came out 0.05 to 0.09 ns above the estimate (run 25),
+# so the lines aim that much lower, and the report gives both.
 namespace eval sram_clock {
     variable clock core_clk
     variable early_low 0.9
@@ -15,8 +16,8 @@ namespace eval sram_clock {
     variable early_aim 1.05
     variable routing_gain 0.07
     variable tolerance 0.08
-    variable buffer_master sg13g2_buf_8
-    variable repeater_step 400.0
+    variable buffer_master sg13g2_buf_16
+    variable repeater_step 800.0
     variable max_fanout 8
     variable max_trials 12
 }
@@ -115,6 +116,40 @@ proc sram_clock::taps {} {
         lappend pending {*}$next
     }
     return $taps
+}
+
+# Two buffers beside the clock port, one for each column of macros, that the
+# lines can tap.
+# The tree's first buffer stands 700 um up in the core, 0.4 ns after the port
+# at slow, which left the far macros short of their lead once the tree had
+# become shallower.
+proc sram_clock::add_root_buffers {} {
+    variable clock
+    variable buffer_master
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set bterm [$block findBTerm $clock]
+    lassign [centre $bterm] port_x port_y
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set core [$block getCoreArea]
+    foreach side {left right} offset {-20 20} {
+        set name "sram_root_$side"
+        set buffer [odb::dbInst_create $block $master $name]
+        set x [expr {$port_x + round($offset * [$block getDbUnitsPerMicron]) - [$master getWidth] / 2}]
+        $buffer setLocation $x [expr {[$core yMin] + $row_height}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$bterm getNet]
+        [$buffer findITerm X] connect $net
+        foreach iterm [$buffer getITerms] {
+            switch [[$iterm getMTerm] getSigType] {
+                POWER {$iterm connect [$block findNet VDD]}
+                GROUND {$iterm connect [$block findNet VSS]}
+            }
+        }
+    }
+    estimate_parasitics -placement
 }
 
 # Macro outlines in DBU, as {x1 y1 x2 y2}.
@@ -277,6 +312,7 @@ proc sram_clock::attach {} {
     puts [format "SRAM clock: register mean %.3f ns at slow, SRAM target %.3f ns" $mean $target]
 
     set taps {}
+    add_root_buffers
     foreach tap [taps] {
         lappend taps [list {*}$tap [latency [lindex $tap 1]]]
     }
@@ -331,6 +367,17 @@ proc sram_clock::attach {} {
         }
         if {!$placed} {
             hang $pin [lindex $best 1]
+        }
+    }
+
+    # UNUSED ROOT BUFFERS
+    foreach side {left right} {
+        set buffer [$block findInst "sram_root_$side"]
+        set net [[$buffer findITerm X] getNet]
+        if {[llength [$net getITerms]] == 1} {
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            puts "SRAM clock: sram_root_$side unused and removed"
         }
     }
     report
