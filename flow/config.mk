@@ -77,15 +77,22 @@ export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 
 # CLOCK TREE
-# Leaves and the root obey the library's fanout limit of 8.
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+# Leaves obey the library's fanout limit of 8. Buffers every 100 um gave 14
+# to 15 levels of sg13g2_buf_16 and 2.3 ns of insertion (run 23). At 200 um
+# the tree had 1.8 ns, too little for the SRAM branch to lead by 0.9 ns at
+# the far macros, so buffers stand every 150 um (run 25).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 8 -distance_between_buffers 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = flow/hooks/pre_cts.tcl
 export POST_CTS_TCL           = flow/hooks/post_cts.tcl
-# Routing took up to 0.16 ns of hold from the scan paths after repair at
-# placement parasitics (run 04), so repair aims 0.15 ns above the limit.
-export HOLD_SLACK_MARGIN      = 0.15
+# Repair at global route aims 0.10 ns above the hold limit, for what the
+# routed wires and sign-off's via resistances take (up to 0.16 ns on scan
+# paths from placement parasitics, run 04). The tree stage's first pass on
+# placement parasitics aims 0.05 ns above (flow/hooks/post_cts.tcl): at
+# 0.15 ns it had put 1,023 hold buffers in place, two thirds of them on
+# endpoints within 0.1 ns of the limit (run 25).
+export HOLD_SLACK_MARGIN      = 0.10
 
 # ROUTING
 # Signals stay on Metal2 to Metal5. TopMetal1 carries the supply only, and
@@ -93,12 +100,11 @@ export HOLD_SLACK_MARGIN      = 0.15
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
 export FASTROUTE_TCL         = flow/hooks/fastroute.tcl
-# The trunk rule leaves a tree net that crosses an accumulator macro upright
-# no track there, since the macro owns Metal4. The first route detours it, but
-# the incremental routes of repair at this stage stopped on such nets and on
-# the channel mouths (GRT-0232, runs 05 to 07). Repair therefore ends with
-# the tree, with margins on hold, slew and load for what routing adds.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair of slew, load and hold runs again on global-route parasitics. It had
+# stopped in the incremental routes on tree nets across an accumulator macro
+# and on the channel mouths (GRT-0232, runs 05 to 07). With the trunks routed
+# first and no register behind an accumulator macro, it ran through (run 25).
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL  = flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/post_global_route.tcl
 # Antenna repair at global route stopped the stage in an incremental route
