@@ -167,6 +167,22 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [dict size $changed_insts] cells new, resized or moved"
+set kinds [dict create "new hold buffers" 0 "new buffers" 0 resized 0 moved 0]
+foreach name [dict keys $changed_insts] {
+    set inst [$block findInst $name]
+    if {![dict exists $before_masters $name]} {
+        if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            dict incr kinds "new hold buffers"
+        } else {
+            dict incr kinds "new buffers"
+        }
+    } elseif {[dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        dict incr kinds resized
+    } else {
+        dict incr kinds moved
+    }
+}
+puts "eco: changed cells by kind: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }]"
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
