@@ -194,7 +194,9 @@ Clock and power
 - A net that drives tree cells and registers together is judged as a leaf by the trunk measurement. Where such a net runs more than 100 um to its next buffer level it is a trunk in all but name, so its registers are moved behind a buffer of their own and the net then drives tree cells only.
 - The global router leaves each trunk pin a stack of guides below Metal4 as large as its gcell. Those guides are cut down to the pin, so that the detailed router lands by a via stack. A net whose pin reaches Metal4 only through a neighbouring gcell keeps its guides, because cutting them leaves its Metal4 guide unconnected and the detailed router stops (DRT-0229).
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
-- The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
+- The tree builder places a buffer every 150 um. At 100 um the registers sat behind 14 to 15 levels of ``sg13g2_buf_16`` with a mean insertion of 2.3 ns at slow (run 23). Clock wires are estimated at the mean resistance and capacitance of Metal4 and Metal5, where the trunks run, instead of the platform's figure for all clock wires, which is nearly four times the trunks' resistance.
+- The insertion at slow spreads by at most 0.5 ns over every register clock pin, gated branches included. After the tree is built, a leaf buffer whose registers all lie across a macro moves to them, and a register that lies across a macro from the rest of its leaf moves to them, since its route would go round the macro.
+- The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. Each pin is fed by a line of ``sg13g2_buf_16`` every 800 um from the tree net that brings it nearest to 1.05 ns, or from one of two buffers beside the clock port, since the tree's first buffer stands 700 um into the core. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
 - Every clock net keeps the library's fanout limit of 8.
 - The grid has Metal1 follow-pins on the 3.78 um rows, Metal4 and Metal5 straps, and TopMetal1 stripes as the block's supply pins. Metal5 straps also cross the SRAMs' Metal4 supply pins. Nothing is drawn on TopMetal2.
 - Grid and reserved tracks come from one track-grid definition. Metal4 tracks are 0.48 um apart, so every fifth one (reserved) is 2.40 um from the next. Metal5 tracks are 0.42 um apart, so reserved ones are 2.10 um apart. A strap of 1.40 um centred between two reserved Metal5 tracks leaves 0.35 um to each track centre, and 0.25 um to the edge of a 0.20 um wire on the track, above the 0.24 um that the kit needs beside wide metal. On Metal4 the same strap leaves 0.40 um.
@@ -238,16 +240,28 @@ origin sits at (33.6, 18.9) um, on the row grid and on both reserved-track grids
 - Every macro keeps its pin edge horizontal and faces the central band.
 - ``A0`` and ``A1`` (and ``A2`` and ``A3``) face each other across a channel of 150 um (165 um on the grid). About 250 nets leave each channel through its mouth, which a 100 um channel could not carry (run 03 overflowed by 980).
 - The AHB slave, crossing and registers sit at the top left, near the AHB pins.
+- A soft blockage keeps global placement out of the strip behind each accumulator macro, except for a 40 um band in front of the facing mask macro's pin strip, which holds that macro's pin logic, and except for the AHB slave's 220 um at the left edge behind ``A0``. Without it global placement put part of each accumulator datapath and the clock gate of its capture registers behind the macro, so that their nets and the gated clock branch ran round the 785 um macro (1 ns late on ``gen_capture[0]`` in run 23).
+
+Placement
+---------
+
+Right after global placement, and before the flow's repair, a buffer is placed at each
+SRAM input pin whose net reaches another zone (the central band, or one strip between two
+macros), and in each far zone of the AHB write-data nets (``u_cdc/access_wdata[*]``), with
+one strong buffer in the central band feeding them. The placer, the repair and the tree
+then see the short pin wires, which before only the ECO on the routed database mended.
+Scan stitching by location can chain a pin register in front of a macro to a flop behind
+it, so a net counts as remote when any of its pins lies in another zone, not only its
+driver.
 
 ECO on the routed database
 --------------------------
 
-Global placement puts part of each accumulator datapath in the strips behind the
-accumulator macros, and the clock tree builder puts some leaf buffers there too. The nets
-between those cells and the macro pins go round the 785 um wide macro, which the flow's
-repair cannot see, since it judges a net by its Steiner tree. Placement regions in front
-of the pins did not converge (run 10), so a scripted ECO on the routed database
-(``make eco``, three rounds) mends what routing shows:
+The flow repairs slew, load and hold on global-route parasitics, after the first pass on
+placement parasitics at the tree stage. Nets that go round a macro, which repair judges by
+their Steiner trees, and the differences between the flow's extraction and sign-off's are
+left, so a scripted ECO on the routed database (``make eco``, three rounds) mends what
+routing shows:
 
 - It times the database with sign-off's own extraction, one SPEF a corner, since the kit's via resistances move hold by up to 0.3 ns against the flow's extraction.
 - A leaf buffer across a macro from its flops moves to them, or a second buffer is placed among the flops across.
