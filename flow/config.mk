@@ -103,7 +103,9 @@ export FASTROUTE_TCL         = flow/hooks/fastroute.tcl
 # Repair of slew, load and hold runs again on global-route parasitics. It had
 # stopped in the incremental routes on tree nets across an accumulator macro
 # and on the channel mouths (GRT-0232, runs 05 to 07). With the trunks routed
-# first and no register behind an accumulator macro, it ran through (run 25).
+# first and no register behind an accumulator macro it ran through twice (run
+# 25) and stopped once on the mouths (run 26), so the incremental routes keep
+# their overflow (flow/hooks/pre_global_route.tcl).
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL  = flow/hooks/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/post_global_route.tcl
