@@ -8,6 +8,7 @@ namespace eval pin_buffers {
     variable hub_master sg13g2_buf_8
     variable share_span 60.0        ;# um, widest spread of the pins that share a buffer
     variable entry_clearance 10.0   ;# um into the central band beyond a stack's zone margin
+    variable far_driver 200.0       ;# um from the pin, for a driver in the same zone
 }
 
 proc pin_buffers::centre {iterm} {
@@ -105,11 +106,15 @@ for {set bit 0} {$bit < 32} {incr bit} {
 # A pin whose net reaches another zone, at its driver or at any other load,
 # gets a buffer in its pin strip just outside the row cut. Other loads count
 # because scan stitching chains a register in front of the pins to one behind
-# the macro, and that wire goes round the macro. Pins of one macro on one net
-# share a buffer while they lie within the share span.
+# the macro, and that wire goes round the macro. A driver in the same zone but
+# more than 200 um along the strip counts too: such mask data pins read up to
+# 0.565 ns of slew on sign-off's extraction against a limit of 0.595 ns (run
+# 25). Pins of one macro on one net share a buffer while they lie within the
+# share span.
 set pin_height [[[ord::get_db] findMaster $pin_buffers::pin_master] getHeight]
 set halo [expr {round($macro_plan::halo * $dbu)}]
 set span [expr {round($pin_buffers::share_span * $dbu)}]
+set far [expr {round($pin_buffers::far_driver * $dbu)}]
 set pin_nets {}
 set pin_count 0
 foreach macro $macros {
@@ -123,15 +128,18 @@ foreach macro $macros {
         if {$net eq "NULL"} {
             error "pin buffers: [$macro getName]/[$mterm getName] is unconnected"
         }
-        pin_buffers::driver $net
+        set driver [pin_buffers::driver $net]
         if {[macro_pin_buffers::tied $net]} {
             continue
         }
         if {[zone_buffers::zone $iterm $columns $margin] eq "centre"} {
             error "pin buffers: [$macro getName]/[$mterm getName] lies in no strip of a macro stack"
         }
-        if {[macro_pin_buffers::remote $iterm $columns $margin]} {
-            dict lappend groups $net [list $iterm {*}[pin_buffers::centre $iterm]]
+        lassign [pin_buffers::centre $driver] driver_x driver_y
+        lassign [pin_buffers::centre $iterm] pin_x pin_y
+        set reach [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        if {[macro_pin_buffers::remote $iterm $columns $margin] || $reach > $far} {
+            dict lappend groups $net [list $iterm $pin_x $pin_y]
         }
     }
 
