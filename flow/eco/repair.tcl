@@ -146,7 +146,11 @@ set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlyga
 set_dont_use $repair_dont_use
 repair_design -slew_margin 30 -cap_margin 30
 unset_dont_use $repair_dont_use
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
+# The round reads sign-off's own extraction, so its hold margin only covers the
+# nets that it routes again, which the next round reads. At 0.08 ns the first
+# round put 89 hold buffers on a database whose worst hold slack was already
+# +0.014 ns (run 25).
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 
 # LEGALISATION
 # Unchanged cells are locked, so that only new, resized and moved cells move.
