@@ -247,7 +247,7 @@ Placement
 
 Right after global placement, and before the flow's repair, a buffer is placed at each
 SRAM input pin whose net reaches another zone (the central band, or one strip between two
-macros), and in each far zone of the AHB write-data nets (``u_cdc/access_wdata[*]``), with
+macros) or whose driver stands more than 200 um away, and in each far zone of the AHB write-data nets (``u_cdc/access_wdata[*]``), with
 one strong buffer in the central band feeding them. The placer, the repair and the tree
 then see the short pin wires, which before only the ECO on the routed database mended.
 Scan stitching by location can chain a pin register in front of a macro to a flop behind
@@ -258,7 +258,8 @@ ECO on the routed database
 --------------------------
 
 The flow repairs slew, load and hold on global-route parasitics, after the first pass on
-placement parasitics at the tree stage. Nets that go round a macro, which repair judges by
+placement parasitics at the tree stage. The incremental routes of that repair keep the
+overflow that they find at the channel mouths (run 26) for detailed routing. Nets that go round a macro, which repair judges by
 their Steiner trees, and the differences between the flow's extraction and sign-off's are
 left, so a scripted ECO on the routed database (``make eco``, three rounds) mends what
 routing shows:

@@ -92,7 +92,8 @@ followed in later commits without a change to the design, the flow or the checks
   recorded its figures: `SIGNOFF PASS`, 29 checks (`runs/24_release.rst`).
 - Hand-off views, written by `make views` into `build/views/` from the final database and
   not committed: `garwolin_vdi.gds`, `garwolin_vdi.lef`, Liberty at slow, typical and
-  fast (`lib/`), the netlist with and without supplies (`garwolin_vdi.v`,
+  fast (`lib/`, functional mode; release 1.1 adds the shift-mode models
+  `garwolin_vdi_shift_*.lib`), the netlist with and without supplies (`garwolin_vdi.v`,
   `garwolin_vdi_power.v`), SPEF per corner (`spef/`), the SDC of both modes (`sdc/`),
   `pin_order`, `scan_chains.tsv` and the rule scripts (`rules/`). `make integration`
   runs the integration trial on them. What each holds and what the chip must keep is in
