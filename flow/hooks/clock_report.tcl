@@ -8,8 +8,9 @@ namespace eval clock_report {
 
 proc clock_report::leaves {clock corner stage} {
     variable listed
-    if {[info commands ::clock_arrival::measure] eq ""} {
-        source /opt/signoff/sdc.tcl
+    # At global scope, so that mean_clock_arrival lands there too.
+    if {[info commands ::mean_clock_arrival] eq ""} {
+        uplevel #0 [list source /opt/signoff/sdc.tcl]
     }
     lassign [::clock_arrival::measure $clock] name pins means
     if {![dict exists $means $corner]} {

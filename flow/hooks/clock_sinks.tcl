@@ -30,6 +30,8 @@ proc clock_sinks::split {} {
     variable reach
     variable buffer_master
     variable added_names
+    source flow/eco/clock_leaves.tcl
+    set boxes [clock_leaves::macro_boxes]
     set block [ord::get_db_block]
     set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
     set master [[ord::get_db] findMaster $buffer_master]
@@ -66,28 +68,49 @@ proc clock_sinks::split {} {
             continue
         }
 
-        set sum_x 0
-        set sum_y 0
+        # Registers on opposite sides of a macro get a buffer each: one buffer
+        # between them stood at the macro's edge and drove a wire round it,
+        # 0.3 ns late at global route (run 26).
+        set groups {}
         foreach iterm $sinks {
-            lassign [centre [$iterm getInst]] x y
-            incr sum_x $x
-            incr sum_y $y
+            set point [centre [$iterm getInst]]
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                set first [lindex $groups $index 0]
+                if {![clock_leaves::across [centre [$first getInst]] $point $boxes]} {
+                    lset groups $index [concat [lindex $groups $index] [list $iterm]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list $iterm]
+            }
         }
-        set name "clkbuf_sinks_[llength $added_names]"
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}] [expr {$sum_y / [llength $sinks]}]
-        $buffer setPlacementStatus PLACED
-        set sink_net [odb::dbNet_create $block "${name}_net"]
-        $sink_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $sink_net
-        foreach iterm $sinks {
-            $iterm disconnect
-            $iterm connect $sink_net
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [centre [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set name "clkbuf_sinks_[llength $added_names]"
+            set buffer [odb::dbInst_create $block $master $name]
+            $buffer setLocation [expr {$sum_x / [llength $group] - [$master getWidth] / 2}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            set sink_net [odb::dbNet_create $block "${name}_net"]
+            $sink_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $sink_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $sink_net
+            }
+            lappend added_names $name
+            puts [format "clock sinks: %s takes %d registers off %s, %.0f um to its farthest tree cell" \
+                $name [llength $group] [$net getName] [expr {double($far) / [$block getDbUnitsPerMicron]}]]
         }
-        lappend added_names $name
-        puts [format "clock sinks: %s takes %d registers off %s, %.0f um to its farthest tree cell" \
-            $name [llength $sinks] [$net getName] [expr {double($far) / [$block getDbUnitsPerMicron]}]]
     }
     puts "clock sinks: $mixed nets feed tree cells and registers, [llength $added_names] of them split"
 }

@@ -20,6 +20,8 @@ namespace eval sram_clock {
     variable repeater_step 800.0
     variable max_fanout 8
     variable max_trials 12
+    variable stage_master sg13g2_buf_2
+    variable max_stages 3
 }
 
 proc sram_clock::macro_pins {} {
@@ -278,6 +280,41 @@ proc sram_clock::set_line_fixed {pin fixed} {
     }
 }
 
+# Puts a weak buffer between the line's end and the macro clock pin.
+proc sram_clock::add_stage {pin index} {
+    variable stage_master
+    set block [ord::get_db_block]
+    set label [string map {/ _} [[$pin getInst] getName]]
+    set_line_fixed $pin 0
+    set net [$pin getNet]
+    set master [[ord::get_db] findMaster $stage_master]
+    set name "sram_clock_${label}_delay$index"
+    set buffer [odb::dbInst_create $block $master $name]
+    set line_end ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set line_end [$iterm getInst]
+        }
+    }
+    set box [$line_end getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set next [odb::dbNet_create $block "${name}_net"]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    $pin disconnect
+    [$buffer findITerm X] connect $next
+    $pin connect $next
+    foreach iterm [$buffer getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER {$iterm connect [$block findNet VDD]}
+            GROUND {$iterm connect [$block findNet VSS]}
+        }
+    }
+    set_line_fixed $pin 1
+    estimate_parasitics -placement
+}
+
 # Removes the line of repeaters between a macro clock pin and its tap.
 proc sram_clock::unhang {pin} {
     set_line_fixed $pin 0
@@ -304,6 +341,7 @@ proc sram_clock::attach {} {
     variable tolerance
     variable max_trials
     variable max_fanout
+    variable max_stages
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set mean [mean_clock_arrival $clock slow]
@@ -367,6 +405,25 @@ proc sram_clock::attach {} {
         }
         if {!$placed} {
             hang $pin [lindex $best 1]
+        }
+    }
+
+    # DELAY STAGES
+    # The lines load the tree nets that they tap, which moves the register
+    # mean, so the leads are read again once every line hangs. A line that
+    # still leads by too much gets a weak buffer in front of the pin. In run
+    # 27 two macros ended 0.12 ns over the aim this way, which routing could
+    # have taken past the window's upper edge.
+    set mean [mean_clock_arrival $clock slow]
+    foreach pin [macro_pins] {
+        set name [[$pin getInst] getName]
+        set early [expr {$mean - [latency "$name/A_CLK"]}]
+        set stages 0
+        while {$early - $aim > $tolerance && $stages < $max_stages} {
+            add_stage $pin $stages
+            incr stages
+            set early [expr {$mean - [latency "$name/A_CLK"]}]
+            puts [format "SRAM clock: %s with %d delay stages: %.3f ns before the mean" $name $stages $early]
         }
     }
 
