@@ -32,8 +32,19 @@ cts:
 
 # The clock trunks are routed alone on Metal4 and Metal5 between global and
 # detailed routing, in a session of their own (flow/eco/route.tcl, step first).
+# The global router can stop on a trunk with the wide rule in its congestion
+# iterations (GRT-0183, heap underflow, run 28). The stage then runs again with
+# that trunk at the default rule, up to three times.
+GRT_LOG = $(WORK_HOME)/logs/ihp-sg13g2/garwolin_vdi/base/5_1_grt.log
 route:
-	$(FLOW) $(RESULTS)/5_1_grt.odb
+	plain=""; \
+	for attempt in 1 2 3 4; do \
+	  if VDI_PLAIN_TRUNKS="$$plain" $(FLOW) $(RESULTS)/5_1_grt.odb; then break; fi; \
+	  net=$$(sed -n 's/.*GRT-0183\] Net \([^:]*\): heap underflow.*/\1/p' $(GRT_LOG) | tail -n 1); \
+	  if [ -z "$$net" ] || [ $$attempt -eq 4 ]; then exit 1; fi; \
+	  echo "route: global route again with $$net at the default rule"; \
+	  plain="$$plain $$net"; \
+	done
 	ECO_ROUTE_STEP=first $(FLOW) run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_trunks
 	$(FLOW) route
 

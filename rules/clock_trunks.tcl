@@ -148,7 +148,16 @@ proc clock_trunks::apply {} {
     if {[[ord::get_db_block] findNonDefaultRule clock_trunk] eq "NULL"} {
         create_ndr -name clock_trunk -width {Metal4 0.40 Metal5 0.40} -spacing {Metal4 0.42 Metal5 0.42}
     }
+    # Split, not read as a list, since the names carry escapes.
+    set plain {}
+    if {[info exists ::env(VDI_PLAIN_TRUNKS)]} {
+        set plain [split [string trim $::env(VDI_PLAIN_TRUNKS)]]
+    }
     foreach net $trunks {
+        if {[$net getName] in $plain} {
+            puts "Clock trunks: [$net getName] keeps the default rule"
+            continue
+        }
         assign_ndr -ndr clock_trunk -net [$net getName]
     }
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
