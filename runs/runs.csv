@@ -28,3 +28,4 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 25,25_tree_and_repair_probes.rst,probes of the tree (buffer distance 100/200/150 um) and placement through global route; one routed (r1),,,,,0,,,,2721.6x1360.8,routed spread 0.363 ns at 200 um (r1) and 0.323 ns at 150 um (v9); SRAM lead short at 200 um; repair at global route ran through
 26,26_make_signoff_grt_stopped.rst,make signoff of ca4c302 (stopped in repair at global route),,,,,,,,,2721.6x1360.8,GRT-0232 in the incremental route after repair: overflow at the channel mouths
 27,27_make_signoff_grt_hook_stopped.rst,make signoff of 0bfcdb1 (stopped in the global route stage hook),,,,,,,,,2721.6x1360.8,global route and repair ran through; the clock report left mean_clock_arrival in its namespace
+28,28_grt_heap_underflow.rst,probe of fe487f8 through global route; its clean run stopped by hand,,,,,,,,,2721.6x1360.8,GRT-0183 heap underflow on a trunk with the wide rule in the first global route
