@@ -196,7 +196,7 @@ Clock and power
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
 - The tree builder places a buffer every 150 um. At 100 um the registers sat behind 14 to 15 levels of ``sg13g2_buf_16`` with a mean insertion of 2.3 ns at slow (run 23). Clock wires are estimated at the mean resistance and capacitance of Metal4 and Metal5, where the trunks run, instead of the platform's figure for all clock wires, which is nearly four times the trunks' resistance.
 - The insertion at slow spreads by at most 0.5 ns over every register clock pin, gated branches included. After the tree is built, a leaf buffer whose registers all lie across a macro moves to them, and a register that lies across a macro from the rest of its leaf moves to them, since its route would go round the macro.
-- The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. Each pin is fed by a line of ``sg13g2_buf_16`` every 800 um from the tree net that brings it nearest to 1.05 ns, or from one of two buffers beside the clock port, since the tree's first buffer stands 700 um into the core. The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
+- The eight SRAM clock pins hang on an early branch that arrives 0.9 to 1.2 ns before the mean of the register clock pins at the slow corner. Each pin is fed by a line of ``sg13g2_buf_16`` every 800 um from the tree net that brings it nearest to 1.05 ns, or from one of two buffers beside the clock port, since the tree's first buffer stands 700 um into the core. The lines load the nets that they tap, so the leads are read again once all eight hang, and a line that still leads by more than 0.08 ns over the aim gets up to three ``sg13g2_buf_2`` stages in front of its pin, about 0.1 ns each at slow. The estimate aims 0.07 ns below 1.05 ns, since the routed lead came out 0.04 to 0.11 ns above it (run 25). The lead covers most of the macro input hold (1.03 ns on ``A_DIN`` and ``A_BM``, 0.89 ns on ``A_ADDR``) and shortens the mask read by the same amount. At the fast corner the lead shrinks to about 0.4 ns, so hold cells at the SRAM inputs are budgeted in the strips in front of the pin edges.
 - Every clock net keeps the library's fanout limit of 8.
 - The grid has Metal1 follow-pins on the 3.78 um rows, Metal4 and Metal5 straps, and TopMetal1 stripes as the block's supply pins. Metal5 straps also cross the SRAMs' Metal4 supply pins. Nothing is drawn on TopMetal2.
 - Grid and reserved tracks come from one track-grid definition. Metal4 tracks are 0.48 um apart, so every fifth one (reserved) is 2.40 um from the next. Metal5 tracks are 0.42 um apart, so reserved ones are 2.10 um apart. A strap of 1.40 um centred between two reserved Metal5 tracks leaves 0.35 um to each track centre, and 0.25 um to the edge of a 0.20 um wire on the track, above the 0.24 um that the kit needs beside wide metal. On Metal4 the same strap leaves 0.40 um.
@@ -259,7 +259,9 @@ ECO on the routed database
 
 The flow repairs slew, load and hold on global-route parasitics, after the first pass on
 placement parasitics at the tree stage. The incremental routes of that repair keep the
-overflow that they find at the channel mouths (run 26) for detailed routing. Nets that go round a macro, which repair judges by
+overflow that they find at the channel mouths (run 26) for detailed routing. The first
+global route can stop on a trunk with the wide rule in its congestion iterations
+(GRT-0183, runs 25 and 28); the stage then runs again with that trunk at the default rule. Nets that go round a macro, which repair judges by
 their Steiner trees, and the differences between the flow's extraction and sign-off's are
 left, so a scripted ECO on the routed database (``make eco``, three rounds) mends what
 routing shows:
