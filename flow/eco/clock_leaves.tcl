@@ -135,3 +135,65 @@ proc clock_leaves::repair {} {
     }
     return $changed
 }
+
+# CLOCK FANOUT
+# The tree builder left two root buffers with 16 loads each (clkbuf_0_ahb_hclk
+# and clkbuf_0_u_moments/clk_e6, run 29), over the library's limit of 8. Such
+# a buffer keeps the loads nearest to it, and copies of it, fed from its own
+# input, take the rest in groups of 8 by distance. Antenna diodes are not
+# loads, as in sign-off's count. Returns the copies.
+proc clock_leaves::split_fanout {limit} {
+    variable added_names
+    set block [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] <= $limit || $driver eq ""} {
+            continue
+        }
+        set lib_cell [lindex [get_lib_cells -quiet [[$driver getMaster] getName]] 0]
+        if {$lib_cell eq "" || ![$lib_cell is_buffer]} {
+            puts "clock fanout: [$net getName] has [llength $loads] loads behind [$driver getName], which is no buffer"
+            continue
+        }
+        lassign [centre $driver] driver_x driver_y
+        set ranked {}
+        foreach iterm $loads {
+            lassign [centre [$iterm getInst]] x y
+            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+        }
+        set ranked [lmap entry [lsort -integer -index 0 $ranked] {lindex $entry 1}]
+        set input [[$driver findITerm A] getNet]
+        for {set first $limit} {$first < [llength $ranked]} {incr first $limit} {
+            set group [lrange $ranked $first [expr {$first + $limit - 1}]]
+            set name "clkbuf_$::env(FLOW_VARIANT)_fanout_[llength $copies]"
+            set copy [odb::dbInst_create $block [$driver getMaster] $name]
+            lassign [mean_point $group] x y
+            $copy setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
+            $copy setPlacementStatus PLACED
+            set copy_net [odb::dbNet_create $block "${name}_net"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm X] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            lappend copies $name
+            lappend added_names $name
+            puts "clock fanout: $name takes [llength $group] of the [llength $loads] loads of [$driver getName]"
+        }
+    }
+    return $copies
+}

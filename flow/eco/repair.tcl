@@ -117,6 +117,8 @@ clock_pins::repair 0.18
 source flow/eco/clock_leaves.tcl
 set moved [clock_leaves::repair]
 puts "eco: $moved clock leaves changed"
+set copies [clock_leaves::split_fanout 8]
+puts "eco: [llength $copies] clock buffers added for fanout"
 
 # PORT REGISTER CLOCKS
 # 0.40 ns after the mean leaves 0.10 ns to sign-off's limit of 0.5 ns.
