@@ -268,6 +268,7 @@ routing shows:
 
 - It times the database with sign-off's own extraction, one SPEF a corner, since the kit's via resistances move hold by up to 0.3 ns against the flow's extraction.
 - A leaf buffer across a macro from its flops moves to them, or a second buffer is placed among the flops across.
+- A clock buffer with more than 8 loads (the tree builder left two root buffers at 16 in run 29) keeps the nearest 8, and copies of it fed from its own input take the rest. Antenna diodes are not loads, as in sign-off's count.
 - A register on a port path whose clock arrives more than 0.40 ns after the mean at slow (sign-off allows 0.5 ns) moves its clock pin to a leaf net of the same ungated tree within 80 um that arrives nearer the mean and has room under the fanout limit of 8 (one register in run 22, the last flop of scan chain 7).
 - Each accumulator pin whose net runs round the macro gets a buffer in front of the pin.
 - Each net that breaks a slew, load or fanout limit gets a buffer per zone (the central band, or one strip between two macros) away from its driver, and a strong buffer at the driver.
