@@ -30,3 +30,5 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 27,27_make_signoff_grt_hook_stopped.rst,make signoff of 0bfcdb1 (stopped in the global route stage hook),,,,,,,,,2721.6x1360.8,global route and repair ran through; the clock report left mean_clock_arrival in its namespace
 28,28_grt_heap_underflow.rst,probe of fe487f8 through global route; its clean run stopped by hand,,,,,,,,,2721.6x1360.8,GRT-0183 heap underflow on a trunk with the wide rule in the first global route
 29,29_make_signoff_fanout.rst,make signoff of aa2c0f7 from a clean clone,1.474,,0.031,0,0,0,35719,53.9,2721.6x1360.8,SIGNOFF FAIL: electrical (2 clock root buffers at fanout 16); spread 0.370 ns; ECO 144+27+11 cells; power 38.18 mW
+30,30_release_1_1.rst,make signoff of 963a897 from a clean clone (release 1.1),1.465,,0.033,0,0,0,35761,53.9,2721.6x1360.8,SIGNOFF PASS: 29 passed; every own check passes; spread 0.352 ns; ECO 146+37+20 cells; power 38.21 mW; exit 0; 1 h 44 min
+31,31_release.rst,signoff run --release on the database of run 30 in the checkout,1.465,,0.033,0,0,0,35761,53.9,2721.6x1360.8,SIGNOFF PASS: 30 passed (release; lock applied)

@@ -8,9 +8,9 @@ of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
 
-![Routed layout of run 22](runs/22_routed.png)
+![Routed layout of run 30](runs/30_routed.png)
 
-Run 22, routed and after the ECO: the mask macros in the corners, the accumulator macros
+Run 30, routed and after the ECO: the mask macros in the corners, the accumulator macros
 beside their two channels, the logic in the central band, and the pixel and result pins
 at the bottom centre.
 
@@ -24,61 +24,88 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-The block is signed off. Run 23 is `make signoff` of commit 66f23a0 in a clean clone with
-an empty `build/`: it rebuilt synthesis, the flow, the three ECO rounds, sign-off, our own
-checks, the views and the integration trial with no hand step, in 2 h 8 min, and exited
-with status 0 (`runs/23_make_signoff_clean_pass.rst`). Its verdict is `SIGNOFF PASS`
-(28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable, lock
-because the clone lay outside the project folder, while CI compares the lock), and every
-own check passes: clock trunks 0, padding 0, reserved tracks 0, TopMetal2 0, SRAM clock
-lead, scan shift, four-state reset, floorplan and scan, views and trial.
+Release 1.1 is signed off. Run 30 is `make signoff` of commit 963a897 in a clean clone
+beside the lock, with an empty `build/`: it rebuilt synthesis, the flow, the three ECO
+rounds, sign-off, our own checks, the views and the integration trial with no hand step,
+in 1 h 44 min, and exited with status 0 (`runs/30_release_1_1.rst`). Its verdict is
+`SIGNOFF PASS garwolin_vdi: 29 passed`, and every own check passes: clock insertion spread and SRAM lead,
+clock trunks 0, padding 0, reserved tracks 0, TopMetal2 0, scan shift, four-state reset,
+floorplan and scan, views and trial. `signoff run --release` on its database, run in the
+checkout so that the lock check applies, gave `SIGNOFF PASS garwolin_vdi: 30 passed` (`runs/31_release.rst`).
 
-Run 22 is the same commit's ECO and sign-off on the flow results of the probe of run 20;
-its final DEF and netlist are byte for byte those of run 23, and the table below gives
-its figures, which run 23 repeats (`runs/22_signoff_pass_trunks_closed.rst`).
-
-Earlier runs: run 19, a clean `make signoff` of commit 20301c1, passed sign-off in 2 h
-12 min with the same figures as run 18 but left 842 trunk shapes below Metal4
-(`runs/19_make_signoff_pass.rst`). Run 20 found the cause and routes the trunks first,
-alone on Metal4 and Metal5 (`runs/20_trunks_first.rst`); run 21 showed that this pass
-must run in an OpenROAD session of its own (`runs/21_trunks_in_grt_session.rst`).
+Runs 25 to 29 led there: probes of the tree, placement and repair at global route
+(`runs/25_tree_and_repair_probes.rst`), two clean runs stopped in global route by the
+router (runs 26 and 28) and one by our own report (run 27), and run 29, whose sign-off
+failed on two clock root buffers at fanout 16 (`runs/29_make_signoff_fanout.rst`).
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +0.803 ns over both modes and all corners | met | sign-off of run 22 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 22 |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.082 ns | met | sign-off of run 22 |
-| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 22 |
-| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.192 ns at slow (0.569 ns in the probe of run 20) | met | sign-off of run 22 |
-| clock pin slew at typical | 150 ps | met | met | sign-off of run 22 |
-| slew, load and fanout | Liberty limits | met (one fanout buffer over in the probe of run 20) | met | sign-off of run 22 |
-| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 22 |
-| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 22 |
-| size | about 31,000 placed cells | 28,568 logic cells, 36,845 placed cells with tie, hold and ECO cells | see the plan's sizing section | sign-off of run 22 |
-| starting utilisation | 50% | 49.6% at synthesis, 54.5% routed | met; outline fixed at RTL freeze | run 03, run 22 |
-| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 22 |
-| static IR drop | 3% per rail | 0.20% (2.43 mV on VDD, 2.35 mV on VSS), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 22 |
-| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 22 |
-| power | | 40.55 mW | | sign-off of run 22 |
-| clock trunks on Metal4 and Metal5 | 0 violations | 0 (842 in run 19) | met | `checks/manufacturability`, run 22 |
-| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 22 |
-| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 22 |
-| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 22 |
-| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 0.943 to 1.159 ns | met | `checks/clocks`, run 22 |
-| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 22 |
-| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 22 |
-| hand-off views and integration trial | pass | pass | met | `make views`, `make integration`, run 22 |
-| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, 2 h 8 min | met | run 23 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +1.465 ns over both modes and all corners (+0.803 in run 23) | met | sign-off of run 30 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 30 |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.033 ns (+0.082 in run 23) | met | sign-off of run 30 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 30 |
+| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.149 ns at slow (0.192 in run 23) | met | sign-off of run 30 |
+| clock pin slew at typical | 150 ps | met | met | sign-off of run 30 |
+| slew, load and fanout | Liberty limits | met (two clock root buffers at fanout 16 failed run 29; the ECO now copies them) | met | sign-off of run 30 |
+| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 30 |
+| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 30 |
+| size | about 31,000 placed cells; at most 36,845 for release 1.1 | 28,568 logic cells, 35,761 placed cells with tie, hold and ECO cells (36,845 in run 23) | met for 1.1; see the plan's sizing section | sign-off of run 30 |
+| starting utilisation | 50% | 49.6% at synthesis, 53.9% routed | met; outline fixed at RTL freeze | run 03, run 30 |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 30 |
+| static IR drop | 3% per rail | 0.21% (2.54 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 30 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 30 |
+| power at the workload's activity | at most 40.55 mW for release 1.1 | 38.21 mW, clock network 14.83 mW (40.55 and 16.99 in run 23) | met | sign-off of run 30 |
+| `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.352 ns (1.990 to 2.342 ns; 1.635 ns in run 23); sign-off's `clock_skew_ns` 0.384 (1.781) | met | `checks/clocks`, run 30 |
+| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.034 to 1.065 ns | met | `checks/clocks`, run 30 |
+| ECO cells, three rounds together | at most 100 | 146 + 37 + 20 = 203 (708 in run 23) | open: see below | ECO logs, run 30 |
+| hold buffers in the final netlist | fewer than run 23's 1,262 | 292 | met | final database of run 30 |
+| clock trunks on Metal4 and Metal5 | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
+| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
+| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 30 |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 30 |
+| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 30 |
+| hand-off views and integration trial | pass | pass, with shift-mode models | met | `make views`, `make integration`, run 30 |
+| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, exit 0, 1 h 44 min | met | run 30 |
 
-Not a target: the spread of `core_clk` insertion at slow is 1.64 ns over all register
-clock pins (2.056 to 3.691 ns), up from 1.14 ns in run 19, because the latest branch runs
-through trunk nets that go round a macro and now keep to Metal4 and Metal5.
+The ECO target is open. The three rounds changed 146, 37 and 20 cells (203
+together, against 708 in run 23): 2 clock fanout copies, 27 macro pin buffers, 98 zone buffers, 64 repair buffers and 11 hold buffers, with 1 driver resized. The flow now repairs at global route
+and buffers the SRAM pins at placement, so the ECO sized up no SRAM driver and added
+11 hold buffers (51 and 203 in run 23). What is left is mostly zone buffers on the AHB
+write-data nets, whose routed fanout the ECO counts with their antenna diodes while
+sign-off counts diodes as capacitance only, buffers at accumulator pins whose nets go round
+a macro, and repair buffers for slew and load on the routed wires. It stands in
+`signoff/pending` with these figures.
 
-Our own checks ran on runs 22 and 23 inside `make signoff`, each also on a damaged input that it
-must reject. The Liberty views and the SPEF of each corner take sign-off's extraction of
-that corner, written again in the database's names (*Garwolin-VDI integration notes*,
-section Views). The records are in `runs/`, the sign-off figures of run 22 in
-`runs/signoff.csv`.
+Our own checks ran inside `make signoff`, each also on a damaged input that it must
+reject. The Liberty views and the SPEF of each corner take sign-off's extraction of that
+corner, written again in the database's names (*Garwolin-VDI integration notes*, section
+Views). The records are in `runs/`, the sign-off figures of run 30 in `runs/signoff.csv`.
+
+## Release 1.1
+
+Release 1.1 is commit 963a897, the design of run 30, with the RTL still frozen at dc780f0.
+Release 1.0 (below) stays buildable from its commit.
+
+- It rests on run 30: `make signoff` of 963a897 from a clean clone, 1 h 44 min,
+  `SIGNOFF PASS garwolin_vdi: 29 passed`, every own check passing, exit status 0.
+- `signoff run --release` on the final database of run 30, run in the checkout:
+  `SIGNOFF PASS garwolin_vdi: 30 passed`.
+- The `core_clk` tree spreads by 0.352 ns at slow over every register clock pin (1.635 ns
+  in 1.0), with a mean insertion of 2.158 ns (2.277 ns) from 1,403 buffers and
+  inverters (1,623). Blockages behind the accumulator macros keep their datapath and
+  capture gates in front of the pins, the tree places a buffer every 150 um instead of
+  100 um, clock wires are estimated at the trunk layers' resistance, registers across a
+  macro from their leaf move to it, and the SRAM lines use `sg13g2_buf_16` every 800 um
+  with delay stages where a line leads by too much.
+- Sign-off's clock power is 14.83 mW of 38.21 mW (16.99 of 40.55 mW in 1.0), its
+  `clock_skew_ns` 0.384 (1.781), placed cells 35,761 (36,845) and hold buffers in the
+  final netlist 292 (1,262).
+- The flow repairs slew, load and hold at global route, and buffers remote SRAM input
+  pins and the AHB write-data nets at placement. The ECO changed 203 cells (708), which
+  misses the target of 100 (see above).
+- The hand-off views add shift-mode Liberty models, and the integration notes' tables
+  are generated from run 30.
 
 ## Release 1.0
 
@@ -111,7 +138,7 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan targ
 with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
 the padding and reserved-track measurements, the four-state reset check and the scan
 shift simulation, each of our own checks also on a damaged input that it must reject.
-CI calls it from `.ci/run`; it took 10 minutes in a clean clone of commit d6f9599 with an empty HOME.
+CI calls it from `.ci/run`; it took 10 minutes (607 s) in a clean clone of commit 050e13b with an empty HOME.
 
 ## Tools
 
