@@ -138,7 +138,7 @@ nothing, an illegal macro or an unconnected supply), the floorplan and scan targ
 with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
 the padding and reserved-track measurements, the four-state reset check and the scan
 shift simulation, each of our own checks also on a damaged input that it must reject.
-CI calls it from `.ci/run`; it took 10 minutes (607 s) in a clean clone of commit 050e13b with an empty HOME.
+CI calls it from `.ci/run`; it took 10 minutes (571 s) in a clean clone of commit c3a189f with an empty HOME.
 
 ## Tools
 
