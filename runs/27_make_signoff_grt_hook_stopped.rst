@@ -16,7 +16,7 @@ database:
 The clock report had sourced sign-off's SDC helpers inside a procedure, so
 ``mean_clock_arrival`` landed in the report's namespace and the SRAM lead report
 after it found no such command. The hook had been tried on the tree stage only.
-Commit a later one sources the helpers at global scope, and the hook was run in
+Commit fe487f8 sources them at global scope, and the hook was run in
 a session of its own on probe v9's database before the next run.
 
 The report showed two more faults, both mended in the same commit:
