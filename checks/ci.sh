@@ -34,6 +34,11 @@ checks/reset_xprop/selftest.sh >"$out/reset_xprop.log" 2>&1
 record "four-state reset check and its damaged copy" $?
 tail -n 3 "$out/reset_xprop.log"
 
+# THE ECO'S LIBERTY COPY: antenna diodes out of the fanout, and three bad inputs
+tclsh tests/cases/fanout_liberty.tcl "$out/fanout_liberty" >"$out/fanout_liberty.log" 2>&1
+record "ECO Liberty copy and its three bad inputs" $?
+grep "PASS\|FAIL" "$out/fanout_liberty.log"
+
 # FLOW THROUGH PLACEMENT
 make place >"$out/place.log" 2>&1
 record "flow through placement" $?

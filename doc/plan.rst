@@ -267,13 +267,14 @@ left, so a scripted ECO on the routed database (``make eco``, three rounds) mend
 routing shows:
 
 - It times the database with sign-off's own extraction, one SPEF a corner, since the kit's via resistances move hold by up to 0.3 ns against the flow's extraction.
+- It counts fanout as sign-off does: antenna diodes are capacitance, not fanout. The round reads run-time copies of the standard-cell Liberty whose antenna cell has a fanout load of 0. With the kit's default of 1, every signal net over the fanout limit in the first round of run 30 was so by its diodes (25 nets), and the buffers that each round added got diodes that the next round took for fanout again.
 - A leaf buffer across a macro from its flops moves to them, or a second buffer is placed among the flops across.
 - A clock buffer with more than 8 loads (the tree builder left two root buffers at 16 in run 29) keeps the nearest 8, and copies of it fed from its own input take the rest. Antenna diodes are not loads, as in sign-off's count.
 - A register on a port path whose clock arrives more than 0.40 ns after the mean at slow (sign-off allows 0.5 ns) moves its clock pin to a leaf net of the same ungated tree within 80 um that arrives nearer the mean and has room under the fanout limit of 8 (one register in run 22, the last flop of scan chain 7).
-- Each accumulator pin whose net runs round the macro gets a buffer in front of the pin.
+- Each macro pin that itself breaks a slew or load limit gets a buffer in front of the pin (3 accumulator outputs over the SRAM's load limit in run 30, which had buffered all 27 pins whose nets reached another zone).
 - Each net that breaks a slew, load or fanout limit gets a buffer per zone (the central band, or one strip between two macros) away from its driver, and a strong buffer at the driver.
 - Every SRAM input and every register clock pin is read on sign-off's extraction before anything changes. A buffer or inverter that drives an SRAM input within 20% of its slew limit, or a register clock pin above 0.18 ns at slow, is sized up.
-- Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised. Its wire repeaters start at ``sg13g2_buf_4``, because the ``sg13g2_buf_1`` repeaters of a round were judged only on their Steiner trees and broke the SRAM slew and load limits on the routed wire (run 17), and the delay cells are not taken as buffers (a ``sg13g2_dlygate4sd3_1`` fanout buffer drove 435 fF in run 20).
+- Repair of slew, load, fanout and hold follows, with only the new, resized and moved cells legalised. Repair works with margins of 30% on slew and load, which cover the routes of the nets that it builds and of those that the round changed, as it judges them by their Steiner trees. A net that the round has not changed carries sign-off's extraction, and repair leaves it alone unless it breaks a limit as sign-off reads it: at 30% on every net, the first round of run 30 buffered 76 nets, while on sign-off's extraction before the round only 3 macro pins broke a load limit, besides the fanout of diodes and of two clock buffers. Its wire repeaters start at ``sg13g2_buf_4``, because the ``sg13g2_buf_1`` repeaters of a round were judged only on their Steiner trees and broke the SRAM slew and load limits on the routed wire (run 17), and the delay cells are not taken as buffers (a ``sg13g2_dlygate4sd3_1`` fanout buffer drove 435 fF in run 20).
 - Tree cells that the round adds or moves get trunk pin columns, as at the tree stage.
 - The changed nets are routed again, in three sessions. Changed trunks go first, alone on Metal4 and Metal5, together with every trunk that breaks the trunk rule on the round's input (the detailed route of the signals takes a few trunk wires up again and routes them on lower layers). A signal of the earlier route that the first pass names in a violation with a trunk (one that holds the track over a trunk pin) loses its wire, and a second pass routes the trunks that were blocked. A trunk that still carries the wide rule is routed again at the default rule with its guides below Metal4 cut to the pins.
 - Antenna repair runs in a session of its own, with one-site fillers holding every padding site, which are taken out afterwards.

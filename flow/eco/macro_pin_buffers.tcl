@@ -1,10 +1,10 @@
 # BUFFERS AT MACRO PINS
-# Global placement put part of each accumulator datapath behind its macro, so
-# that a pin net runs round the macro (1.2 to 1.4 mm in run 08), and a mask
-# address register of run 11 sat two macros away from its pin (2.3 mm). A
-# buffer in front of a pin whose net reaches another zone (see
-# zone_buffers.tcl) keeps the long wire off the macro pin: an input pin gets a
-# sharp edge, and an output pin drives only the short wire to the buffer.
+# A macro pin that breaks a slew or load limit itself, as the violators report
+# lists it, gets a buffer just outside the macro edge: an output pin then
+# drives only the short wire to a strong buffer, and an input pin gets a sharp
+# edge. Run 30 buffered every macro pin whose net reached another zone (see
+# zone_buffers.tcl), 27 pins of which 3 broke a limit; the placement's pin
+# buffers now keep the SRAM inputs' nets short.
 namespace eval macro_pin_buffers {
     variable input_master sg13g2_buf_2
     variable output_master sg13g2_buf_8
@@ -17,15 +17,17 @@ proc macro_pin_buffers::pin_on_top {inst iterm} {
     return [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
 }
 
-# True when another pin of the net lies in another zone than the macro pin.
-proc macro_pin_buffers::remote {iterm columns margin} {
-    set home [zone_buffers::zone $iterm $columns $margin]
-    foreach other [[$iterm getNet] getITerms] {
-        if {$other ne $iterm && [zone_buffers::zone $other $columns $margin] ne $home} {
-            return 1
+# Pin names that a report_check_types -violators -format end report lists.
+proc macro_pin_buffers::listed_pins {report} {
+    set pins [dict create]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+            dict set pins [string map {\\ ""} $name] 1
         }
     }
-    return 0
+    close $file
+    return $pins
 }
 
 proc macro_pin_buffers::tied {net} {
@@ -38,15 +40,14 @@ proc macro_pin_buffers::tied {net} {
 }
 
 # Returns the names of the buffers added.
-proc macro_pin_buffers::repair {} {
+proc macro_pin_buffers::repair {report} {
     variable input_master
     variable output_master
     variable clearance
     set block [ord::get_db_block]
     set db [ord::get_db]
     set gap [expr {round($clearance * [$block getDbUnitsPerMicron])}]
-    set margin [expr {round($zone_buffers::column_margin * [$block getDbUnitsPerMicron])}]
-    set columns [zone_buffers::columns]
+    set listed [listed_pins $report]
     set added {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -58,7 +59,8 @@ proc macro_pin_buffers::repair {} {
             if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
                 continue
             }
-            if {![remote $iterm $columns $margin] || [tied $net]} {
+            set name [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            if {![dict exists $listed $name] || [tied $net]} {
                 continue
             }
             set pin [$iterm getBBox]

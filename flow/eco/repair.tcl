@@ -3,6 +3,20 @@
 # on long nets, hold, and antenna cells beside padded cells. Only the nets
 # whose pins change lose their wires.
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# LIBRARIES
+# Fanout counted as sign-off counts it: an antenna diode is capacitance, not
+# fanout. With the kit's default fanout load of 1 on the diode's pin, every
+# signal net over the fanout limit in the first round of run 30 was so by its diodes
+# (25 nets; the zone buffers that followed were 98 of its 203 cells), and
+# the diodes of each round's new buffers started the next.
+# The round reads run-time copies of the standard-cell Liberty whose antenna
+# cells have a fanout load of 0.
+source flow/eco/fanout_liberty.tcl
+foreach corner $::env(CORNERS) {
+    set key "[string toupper $corner]_LIB_FILES"
+    set ::env($key) [fanout_liberty::substitute $::env($key) $::env(RESULTS_DIR)/eco_liberty]
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -125,19 +139,55 @@ puts "eco: [llength $copies] clock buffers added for fanout"
 source flow/eco/port_clocks.tcl
 port_clocks::repair core_clk 0.40 80 8
 
+# VIOLATIONS AT SIGN-OFF'S LIMITS
+# Slew, load and fanout as sign-off judges them, on sign-off's extraction of
+# every net that the ECO has not yet changed.
+proc eco_violators {file} {
+    sta::redirect_file_begin $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+    sta::redirect_file_end
+}
+set violators $::env(RESULTS_DIR)/eco_violators.rpt
+eco_violators $violators
+
 # MACRO PIN BUFFERS
+# A macro pin that breaks a limit itself gets a buffer in front of it. Run 30
+# buffered every macro pin whose net reached another zone, 27 in its first
+# round, where 3 broke the SRAM output's load limit.
 source flow/eco/zone_buffers.tcl
 source flow/eco/macro_pin_buffers.tcl
-macro_pin_buffers::repair
+macro_pin_buffers::repair $violators
 
 # NETS ROUND THE MACROS
-set violators $::env(RESULTS_DIR)/eco_violators.rpt
-sta::redirect_file_begin $violators
-report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
-sta::redirect_file_end
 zone_buffers::repair $violators
 
 # SLEW, LOAD AND HOLD
+# A net that the ECO has not changed carries sign-off's extraction, and is
+# repaired only where it breaks a limit as sign-off reads it. At a margin of
+# 30% on every net, the first round of run 30 buffered 76 nets, while before
+# the round only 3 macro pins broke a load limit on sign-off's extraction,
+# besides the fanout of diodes and of two clock buffers. Such nets are held
+# from repair (dont_touch) while it runs.
+# The margins then apply to the nets that the ECO changed and to those that
+# repair builds, whose routes are estimates until the next round.
+set repair_violators $::env(RESULTS_DIR)/eco_violators_repair.rpt
+eco_violators $repair_violators
+set repair_nets [dict create]
+foreach net [zone_buffers::violating_nets $repair_violators] {
+    dict set repair_nets [$net getName] 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+        || [dict exists $repair_nets $name]
+        || ![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]} {
+        continue
+    }
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] unchanged nets within the limits held from repair, [dict size $repair_nets] nets over a limit"
 # Repair's wire repeaters on the long nets of this stage were sg13g2_buf_1,
 # which the next round found over the SRAM slew limit and the load limit on
 # the routed wire (run 17). Repeaters start at sg13g2_buf_4 here.
@@ -148,6 +198,9 @@ set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlyga
 set_dont_use $repair_dont_use
 repair_design -slew_margin 30 -cap_margin 30
 unset_dont_use $repair_dont_use
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 # The round reads sign-off's own extraction, so its hold margin only covers the
 # nets that it routes again, which the next round reads. At 0.08 ns the first
 # round put 89 hold buffers on a database whose worst hold slack was already
