@@ -17,6 +17,18 @@ proc macro_pin_buffers::pin_on_top {inst iterm} {
     return [expr {abs([$pin yMax] - [$box yMax]) < abs([$pin yMin] - [$box yMin])}]
 }
 
+# True when another pin of the net lies in another zone than the macro pin
+# (the placement's pin buffers, flow/hooks/pin_buffers.tcl).
+proc macro_pin_buffers::remote {iterm columns margin} {
+    set home [zone_buffers::zone $iterm $columns $margin]
+    foreach other [[$iterm getNet] getITerms] {
+        if {$other ne $iterm && [zone_buffers::zone $other $columns $margin] ne $home} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Pin names that a report_check_types -violators -format end report lists.
 proc macro_pin_buffers::listed_pins {report} {
     set pins [dict create]
