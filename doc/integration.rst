@@ -66,7 +66,7 @@ as it is, the slow SPEF leaves 370 loaded drivers without parasitics and 60
 partly annotated. ``scripts/handoff/map_spef_names.py`` therefore writes each
 SPEF again in the database's names with ``/`` as the divider, and fails on any
 name that matches no net, instance or port of the database. On the final
-database of run 30 it rewrites 1,420 names in each file, and every loaded
+database of run 34 it rewrites 1,420 names in each file, and every loaded
 driver is then annotated at all three corners. In run 13 the names, 1,606 then,
 were 803 nets and 803 buffers.
 
@@ -261,7 +261,7 @@ column is the mean arrival that the port budgets count from. The SDC computes
 it in the views run, on sign-off's extraction and without the clock port's
 driving cell, so it differs from the register mean of the clock check.
 
-.. list-table:: Clock insertion in run 30
+.. list-table:: Clock insertion in run 34
    :header-rows: 1
    :widths: 12 26 18 24 20
 
@@ -271,23 +271,23 @@ driving cell, so it differs from the register mean of the clock check.
      - ``ahb_hclk`` registers, min / mean / max (ns)
      - views' mean arrival, ``core_clk`` / ``ahb_hclk`` (ns)
    * - slow
-     - 1.990 / 2.158 / 2.342
-     - 1.034 to 1.065
+     - 1.987 / 2.158 / 2.344
+     - 1.028 to 1.065
      - 0.396 / 0.407 / 0.416
-     - 1.970 / 0.282
+     - 1.971 / 0.282
    * - typical
-     - 1.305 / 1.423 / 1.604
-     - 0.670 to 0.703
+     - 1.303 / 1.423 / 1.605
+     - 0.668 to 0.703
      - 0.257 / 0.266 / 0.274
-     - 1.297 / 0.187
+     - 1.298 / 0.187
    * - fast
-     - 0.919 / 1.010 / 1.189
+     - 0.918 / 1.010 / 1.190
      - 0.468 to 0.501
      - 0.175 / 0.183 / 0.190
      - 0.923 / 0.134
 
 The lead at the slow corner lies in the plan's window of 0.9 to 1.2 ns, and the
-``core_clk`` insertion at slow spreads by 0.352 ns, within the plan's 0.5 ns.
+``core_clk`` insertion at slow spreads by 0.357 ns, within the plan's 0.5 ns.
 
 Resets
 ------
@@ -546,10 +546,10 @@ undamaged views, and passes only when the trial fails for that damage.
    * - ``tests/cases/integration_moved_pin.sh``
      - ``pix_data[40]`` moved by 0.96 um (two Metal2 tracks) in the abstract, so it stays on the grid and in order
 
-``make signoff`` of run 30 ran the trial on its views in ``build/views``. It
+``make signoff`` of run 34 ran the trial on its views in ``build/views``. It
 ended in ``INTEGRATION PASS``.
 
-.. list-table:: Integration trial on the views of run 30
+.. list-table:: Integration trial on the views of run 34
    :header-rows: 1
    :widths: 30 12 58
 
@@ -573,18 +573,18 @@ ended in ``INTEGRATION PASS``.
      - no shape in the abstract or the GDS
    * - pixel setup, slow
      - pass
-     - worst slack 2.092 ns (``pix_sop``)
+     - worst slack 2.101 ns (``pix_sop``)
    * - result setup, slow
      - pass
-     - worst slack 3.386 ns (``res_valid``)
+     - worst slack 3.384 ns (``res_valid``)
    * - pixel hold, fast
      - pass
-     - worst slack 0.241 ns (``pix_valid``)
+     - worst slack 0.238 ns (``pix_valid``)
    * - result hold, fast
      - pass
-     - worst slack 0.111 ns (``res_data[39]``)
+     - worst slack 0.113 ns (``res_data[39]``)
 
-In run 30 both damage cases were rejected for their own fault, the swapped pins
+In run 34 both damage cases were rejected for their own fault, the swapped pins
 for crossings and alignment, and the moved pin for alignment.
 
 One run of the trial takes about 5 s and ``make integration`` with its two
@@ -634,10 +634,10 @@ What was not run
 
 These notes rest on the following estimates and gaps:
 
-- The release database is that of run 30, one ``make signoff`` of the release commit from a clean clone (SIGNOFF PASS, 29 checks, every own check passing). The clock insertion table, the integration trial and the generated tables (section Tables from a run) are from that run. The split of the mapped SPEF names into nets and buffers is from run 13.
-- The power of run 30 (38.21 mW) comes from activity without cell delays, which leaves out glitch power.
+- The release database is that of run 34, one ``make signoff`` of the release commit from a clean clone (SIGNOFF PASS, 29 checks, every own check passing). The clock insertion table, the integration trial and the generated tables (section Tables from a run) are from that run. The split of the mapped SPEF names into nets and buffers is from run 13.
+- The power of run 34 (38.20 mW) comes from activity without cell delays, which leaves out glitch power.
 - DRC and LVS treat the SRAM macros as black boxes, and DRC density was not checked.
 - Equivalence was proven with ``scan_en`` low only, without comparing ``scan_out``, and 25 of its 13,481 compare points rest on 20,000 random cycles. The crossing check did not search shift mode and checks structure only.
 - The timing models cover functional and shift mode, and capture has none. The shift models are checked like the functional ones, but no trial times the scan ports with them. The integration trial times the pixel and result ports alone, with the functional models, against a row of pins that stands in for the frame receiver.
-- The scan shift check ran on the final database of run 30 in a functional simulation, without the cells' timing. Capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and no test patterns were generated.
-- The four-state reset check and the floorplan and scan target check ran on the final netlist and database of run 30.
+- The scan shift check ran on the final database of run 34 in a functional simulation, without the cells' timing. Capture (``test_mode`` high, ``scan_en`` low) is not timed as a mode of its own, and no test patterns were generated.
+- The four-state reset check and the floorplan and scan target check ran on the final netlist and database of run 34.

@@ -32,3 +32,7 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 29,29_make_signoff_fanout.rst,make signoff of aa2c0f7 from a clean clone,1.474,,0.031,0,0,0,35719,53.9,2721.6x1360.8,SIGNOFF FAIL: electrical (2 clock root buffers at fanout 16); spread 0.370 ns; ECO 144+27+11 cells; power 38.18 mW
 30,30_release_1_1.rst,make signoff of 963a897 from a clean clone (release 1.1),1.465,,0.033,0,0,0,35761,53.9,2721.6x1360.8,SIGNOFF PASS: 29 passed; every own check passes; spread 0.352 ns; ECO 146+37+20 cells; power 38.21 mW; exit 0; 1 h 44 min
 31,31_release.rst,signoff run --release on the database of run 30 in the checkout,1.465,,0.033,0,0,0,35761,53.9,2721.6x1360.8,SIGNOFF PASS: 30 passed (release; lock applied)
+32,33_eco_fanout_probe.rst,make signoff of d607f49 from a clean clone; stopped in global placement,,,,,,,,,2721.6x1360.8,global placement: macro_pin_buffers::remote removed while the placement's pin buffers call it
+33,33_eco_fanout_probe.rst,probe of the ECO of d607f49 on the flow results of run 30,1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 30 passed; own checks pass; ECO 20+0+0 cells
+34,34_release_1_1.rst,make signoff of 3b3128e from a clean clone (release 1.1),1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 29 passed; every own check passes; spread 0.357 ns; ECO 20+0+0 cells; power 38.20 mW; exit 0; 1 h 28 min
+35,34_release_1_1.rst,signoff run --release on the database of run 34 in the checkout,1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 30 passed (release; lock applied; no pending row)

@@ -3,16 +3,16 @@ garwolin_vdi,bench_cycles_per_pattern,2048
 garwolin_vdi,bench_result_latency_cycles,12
 garwolin_vdi,bench_stream_end_ns,2.89022e+06
 garwolin_vdi,bench_stream_start_ns,1.64135e+06
-garwolin_vdi,cell_area_um2,567751
+garwolin_vdi,cell_area_um2,563894
 garwolin_vdi,core_area_um2,3.70355e+06
 garwolin_vdi,die_area_um2,3.91216e+06
 garwolin_vdi,excepted_endpoints,1329
 garwolin_vdi,exceptions,14
-garwolin_vdi,hold_slack_ns,0.032761
+garwolin_vdi,hold_slack_ns,0.025529
 garwolin_vdi,max_delays_ns,9.5
 garwolin_vdi,period_ns,9.523
-garwolin_vdi,power_mw,38.2076
-garwolin_vdi,setup_slack_ns,1.46507
+garwolin_vdi,power_mw,38.203
+garwolin_vdi,setup_slack_ns,1.47148
 garwolin_vdi,synth_cells,29627
 garwolin_vdi,timed_endpoints,16933
-garwolin_vdi,wire_length_um,2.42907e+06
+garwolin_vdi,wire_length_um,2.41367e+06

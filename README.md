@@ -8,9 +8,9 @@ of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
 
-![Routed layout of run 30](runs/30_routed.png)
+![Routed layout of run 34](runs/34_routed.png)
 
-Run 30, routed and after the ECO: the mask macros in the corners, the accumulator macros
+Run 34, routed and after the ECO: the mask macros in the corners, the accumulator macros
 beside their two channels, the logic in the central band, and the pixel and result pins
 at the bottom centre.
 
@@ -24,88 +24,99 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-Release 1.1 is signed off. Run 30 is `make signoff` of commit 963a897 in a clean clone
-beside the lock, with an empty `build/`: it rebuilt synthesis, the flow, the three ECO
-rounds, sign-off, our own checks, the views and the integration trial with no hand step,
-in 1 h 44 min, and exited with status 0 (`runs/30_release_1_1.rst`). Its verdict is
-`SIGNOFF PASS garwolin_vdi: 29 passed`, and every own check passes: clock insertion spread and SRAM lead,
-clock trunks 0, padding 0, reserved tracks 0, TopMetal2 0, scan shift, four-state reset,
-floorplan and scan, views and trial. `signoff run --release` on its database, run in the
-checkout so that the lock check applies, gave `SIGNOFF PASS garwolin_vdi: 30 passed` (`runs/31_release.rst`).
+Release 1.1 is signed off, with every target met. Run 34 is `make signoff` of commit
+3b3128e in a clean clone beside the lock, with an empty `build/`: it rebuilt synthesis,
+the flow, the three ECO rounds, sign-off, our own checks, the views and the integration
+trial with no hand step, in 1 h 28 min, and exited with status 0
+(`runs/34_release_1_1.rst`). Its verdict is `SIGNOFF PASS garwolin_vdi: 29 passed`, and
+every own check passes: clock insertion spread and SRAM lead, clock trunks 0, padding 0,
+reserved tracks 0, TopMetal2 0, scan shift, four-state reset, floorplan and scan, views
+and trial. `signoff run --release` on its database, run in the checkout so that the lock
+check applies, gave `SIGNOFF PASS garwolin_vdi: 30 passed` (run 35, in the same record).
 
-Runs 25 to 29 led there: probes of the tree, placement and repair at global route
+Runs 25 to 33 led there: probes of the tree, placement and repair at global route
 (`runs/25_tree_and_repair_probes.rst`), two clean runs stopped in global route by the
-router (runs 26 and 28) and one by our own report (run 27), and run 29, whose sign-off
-failed on two clock root buffers at fanout 16 (`runs/29_make_signoff_fanout.rst`).
+router (runs 26 and 28) and one by our own report (run 27), run 29, whose sign-off
+failed on two clock root buffers at fanout 16 (`runs/29_make_signoff_fanout.rst`),
+run 30, signed off with the ECO target missed (`runs/30_release_1_1.rst`), and the
+ECO probe of run 33 with the clean run 32 that stopped in placement
+(`runs/33_eco_fanout_probe.rst`).
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +1.465 ns over both modes and all corners (+0.803 in run 23) | met | sign-off of run 30 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 30 |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.033 ns (+0.082 in run 23) | met | sign-off of run 30 |
-| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 30 |
-| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.149 ns at slow (0.192 in run 23) | met | sign-off of run 30 |
-| clock pin slew at typical | 150 ps | met | met | sign-off of run 30 |
-| slew, load and fanout | Liberty limits | met (two clock root buffers at fanout 16 failed run 29; the ECO now copies them) | met | sign-off of run 30 |
-| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 30 |
-| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 30 |
-| size | about 31,000 placed cells; at most 36,845 for release 1.1 | 28,568 logic cells, 35,761 placed cells with tie, hold and ECO cells (36,845 in run 23) | met for 1.1; see the plan's sizing section | sign-off of run 30 |
-| starting utilisation | 50% | 49.6% at synthesis, 53.9% routed | met; outline fixed at RTL freeze | run 03, run 30 |
-| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 30 |
-| static IR drop | 3% per rail | 0.21% (2.54 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 30 |
-| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 30 |
-| power at the workload's activity | at most 40.55 mW for release 1.1 | 38.21 mW, clock network 14.83 mW (40.55 and 16.99 in run 23) | met | sign-off of run 30 |
-| `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.352 ns (1.990 to 2.342 ns; 1.635 ns in run 23); sign-off's `clock_skew_ns` 0.384 (1.781) | met | `checks/clocks`, run 30 |
-| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.034 to 1.065 ns | met | `checks/clocks`, run 30 |
-| ECO cells, three rounds together | at most 100 | 146 + 37 + 20 = 203 (708 in run 23) | open: see below | ECO logs, run 30 |
-| hold buffers in the final netlist | fewer than run 23's 1,262 | 292 | met | final database of run 30 |
-| clock trunks on Metal4 and Metal5 | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
-| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
-| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 30 |
-| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 30 |
-| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 30 |
-| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 30 |
-| hand-off views and integration trial | pass | pass, with shift-mode models | met | `make views`, `make integration`, run 30 |
-| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, exit 0, 1 h 44 min | met | run 30 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +1.471 ns over both modes and all corners (+0.803 in run 23) | met | sign-off of run 34 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 34 |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.026 ns (+0.082 in run 23) | met | sign-off of run 34 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 34 |
+| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.149 ns at slow (0.192 in run 23) | met | sign-off of run 34 |
+| clock pin slew at typical | 150 ps | met | met | sign-off of run 34 |
+| slew, load and fanout | Liberty limits | met (two clock root buffers at fanout 16 failed run 29; the ECO now copies them) | met | sign-off of run 34 |
+| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 34 |
+| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 34 |
+| size | about 31,000 placed cells; at most 36,845 for release 1.1 | 28,568 logic cells, 35,471 placed cells with tie, hold and ECO cells (36,845 in run 23) | met for 1.1; see the plan's sizing section | sign-off of run 34 |
+| starting utilisation | 50% | 49.6% at synthesis, 53.8% routed | met; outline fixed at RTL freeze | run 03, run 34 |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 34 |
+| static IR drop | 3% per rail | 0.21% (2.54 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 34 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 34 |
+| power at the workload's activity | at most 40.55 mW for release 1.1 | 38.20 mW, clock network 14.84 mW (40.55 and 16.99 in run 23) | met | sign-off of run 34 |
+| `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.357 ns (1.987 to 2.344 ns; 1.635 ns in run 23); sign-off's `clock_skew_ns` 0.392 (1.781) | met | `checks/clocks`, run 34 |
+| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.028 to 1.065 ns | met | `checks/clocks`, run 34 |
+| ECO cells, three rounds together | at most 100 | 20 + 0 + 0 = 20 (708 in run 23, 203 in run 30) | met | ECO logs, run 34 |
+| hold buffers in the final netlist | fewer than run 23's 1,262 | 292: 130 at the tree stage, 151 at global route, 11 in the ECO | met | final database of run 34 |
+| clock trunks on Metal4 and Metal5 | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
+| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
+| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 34 |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 34 |
+| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 34 |
+| hand-off views and integration trial | pass | pass, with shift-mode models | met | `make views`, `make integration`, run 34 |
+| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, exit 0, 1 h 28 min | met | run 34 |
 
-The ECO target is open. The three rounds changed 146, 37 and 20 cells (203
-together, against 708 in run 23): 2 clock fanout copies, 27 macro pin buffers, 98 zone buffers, 64 repair buffers and 11 hold buffers, with 1 driver resized. The flow now repairs at global route
-and buffers the SRAM pins at placement, so the ECO sized up no SRAM driver and added
-11 hold buffers (51 and 203 in run 23). What is left is mostly zone buffers on the AHB
-write-data nets, whose routed fanout the ECO counts with their antenna diodes while
-sign-off counts diodes as capacitance only, buffers at accumulator pins whose nets go round
-a macro, and repair buffers for slew and load on the routed wires. It stands in
-`signoff/pending` with these figures.
+The ECO target is met. Its rounds changed 20, 0 and 0 cells in run 34 (203 in run 30,
+708 in run 23): 2 clock fanout copies, 3 macro pin buffers, 3 repair buffers and 11 hold
+buffers, with 1 clock driver sized up. The flow repairs at global route and buffers the
+SRAM pins at placement. The ECO counts fanout as sign-off does, without antenna
+diodes, buffers only macro pins that break a limit, and applies its repair margins only
+to the nets that a round changes, whose routes it estimates (`runs/33_eco_fanout_probe.rst`).
+
+No target is open. Weaknesses that remain: global route is marginal here. The first
+global route stopped with GRT-0183 on a trunk with the wide rule in a probe of run 25
+and in run 28 (runs 29, 30 and 34 routed on the first attempt), and the route target then runs it again with that trunk at the default
+rule; the channel mouths and the trunks' rule are the cause, and were not changed. Rounds
+2 and 3 of the ECO extract and route again even when they change nothing (8 minutes each
+in run 34).
 
 Our own checks ran inside `make signoff`, each also on a damaged input that it must
 reject. The Liberty views and the SPEF of each corner take sign-off's extraction of that
 corner, written again in the database's names (*Garwolin-VDI integration notes*, section
-Views). The records are in `runs/`, the sign-off figures of run 30 in `runs/signoff.csv`.
+Views). The records are in `runs/`, the sign-off figures of run 34 in `runs/signoff.csv`.
 
 ## Release 1.1
 
-Release 1.1 is commit 963a897, the design of run 30, with the RTL still frozen at dc780f0.
-Release 1.0 (below) stays buildable from its commit.
+Release 1.1 is commit 3b3128e (tag `v1.1`), the design of run 34, with the RTL still
+frozen at dc780f0. Commit 963a897 (run 30), whose ECO missed its cell target, keeps the
+tag `v1.1-rc1`; its flow results up to the routed database are those of run 34 byte for
+byte. Release 1.0 (below) stays buildable from its commit.
 
-- It rests on run 30: `make signoff` of 963a897 from a clean clone, 1 h 44 min,
+- It rests on run 34: `make signoff` of 3b3128e from a clean clone, 1 h 28 min,
   `SIGNOFF PASS garwolin_vdi: 29 passed`, every own check passing, exit status 0.
-- `signoff run --release` on the final database of run 30, run in the checkout:
-  `SIGNOFF PASS garwolin_vdi: 30 passed`.
-- The `core_clk` tree spreads by 0.352 ns at slow over every register clock pin (1.635 ns
+- `signoff run --release` on the final database of run 34, run in the checkout:
+  `SIGNOFF PASS garwolin_vdi: 30 passed` (run 35).
+- The `core_clk` tree spreads by 0.357 ns at slow over every register clock pin (1.635 ns
   in 1.0), with a mean insertion of 2.158 ns (2.277 ns) from 1,403 buffers and
   inverters (1,623). Blockages behind the accumulator macros keep their datapath and
   capture gates in front of the pins, the tree places a buffer every 150 um instead of
   100 um, clock wires are estimated at the trunk layers' resistance, registers across a
   macro from their leaf move to it, and the SRAM lines use `sg13g2_buf_16` every 800 um
   with delay stages where a line leads by too much.
-- Sign-off's clock power is 14.83 mW of 38.21 mW (16.99 of 40.55 mW in 1.0), its
-  `clock_skew_ns` 0.384 (1.781), placed cells 35,761 (36,845) and hold buffers in the
+- Sign-off's clock power is 14.84 mW of 38.20 mW (16.99 of 40.55 mW in 1.0), its
+  `clock_skew_ns` 0.392 (1.781), placed cells 35,471 (36,845) and hold buffers in the
   final netlist 292 (1,262).
 - The flow repairs slew, load and hold at global route, and buffers remote SRAM input
-  pins and the AHB write-data nets at placement. The ECO changed 203 cells (708), which
-  misses the target of 100 (see above).
+  pins and the AHB write-data nets at placement. The ECO changed 20 cells (708): it
+  counts fanout without antenna diodes, as sign-off does.
 - The hand-off views add shift-mode Liberty models, and the integration notes' tables
-  are generated from run 30.
+  are generated from run 34.
 
 ## Release 1.0
 
