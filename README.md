@@ -147,9 +147,10 @@ make ci
 flow through placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), the floorplan and scan target check
 with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
-the padding and reserved-track measurements, the four-state reset check and the scan
-shift simulation, each of our own checks also on a damaged input that it must reject.
-CI calls it from `.ci/run`; it took 10 minutes (571 s) in a clean clone of commit c3a189f with an empty HOME.
+the padding and reserved-track measurements, the four-state reset check, the scan
+shift simulation and the ECO's Liberty copy, each of our own checks also on a damaged
+input that it must reject. CI calls it from `.ci/run`; it took 9 minutes (525 s, 9 passed)
+in a clean clone of commit d855ed6 with an empty HOME.
 
 ## Tools
 
