@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: eco-design synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
         integration
 
@@ -108,6 +108,13 @@ integration:
 	tests/cases/integration_swapped_pins.sh || status=1; \
 	tests/cases/integration_moved_pin.sh || status=1; \
 	exit $$status
+
+# RELEASE 1.2: RESULT_COUNT AS A FUNCTIONAL ECO ON RELEASE 1.1
+# The RTL, model and bench of release 1.1 stay as they are. The patches in
+# eco/result_count/ are applied to a copy under build/result_count/design.
+ECO_DESIGN = build/result_count/design
+eco-design:
+	eco/result_count/copy.sh $(ECO_DESIGN)
 
 # CI: through global placement, then the checks on that database
 ci-place:

@@ -1,0 +1,96 @@
+include = "signoff/garwolin_vdi.limits.toml"
+design = "build/result_count/design/design.json"
+patience = 4
+
+# Release 1.1's final database, the patched RTL's synthesis and the ECO's results
+[vars]
+start = "build/flow/results/ihp-sg13g2/garwolin_vdi/eco"
+synth = "build/flow/results/ihp-sg13g2/garwolin_vdi/result_count_synth"
+results = "build/flow/results/ihp-sg13g2/garwolin_vdi/result_count"
+
+[files]
+synth = "$synth/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# FROZEN
+# The functional ECO on release 1.1. Only the new flops join the clock tree.
+[frozen]
+start = "$start/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "the sixteen RESULT_COUNT flops are new sinks of existing core_clk leaves"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+# SCAN
+# The locked budget of the scan ports is for shift. In functional use scan_out is
+# not read, so the SDC gives it a nominal budget and the usual load.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 1.0]
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and scan_en low gives the functional paths"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the ahb_hclk and core_clk parts of scan chain 7, open while ahb_hclk is low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_reset_sync.u_sync.stage1_q"]
+modes = ["func"]
+reason = "the core reset pin passes a two-stage synchroniser, and the core is reset synchronously from its second stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ahb_ready_q"]
+to = ["u_cdc.u_ahb_reset_sync.stage1_q"]
+reason = "the core side sees the AHB reset state through a two-stage synchroniser and then ignores the request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.request_q", "u_cdc.ack_q"]
+reason = "request and acknowledge of the four-phase handshake, each into a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.u_sync.sync_out"]
+to = ["u_cdc.u_core_reset_sync.stage1_q"]
+reason = "the slave sees the core's reset state through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.held_address_q", "u_cdc.held_write_q", "u_cdc.held_wdata_q"]
+reason = "held by the slave from before the request rises until the acknowledge is seen, and taken by the core only after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.host_rdata", "u_cdc.host_error"]
+reason = "the answer is held by the core from before the acknowledge rises until the request falls, and taken by the slave only after the synchronised acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: a transfer is taken on htrans[1] alone, since NONSEQ and SEQ are served alike and IDLE and BUSY alike"
