@@ -264,15 +264,22 @@ and ``ahb_hresetn`` clears it.
 
 .. list-table:: Address map
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 40 40
 
    * - byte address
-     - content
+     - release 1.1
+     - release 1.2
    * - ``0x0000..0x001F``
      - registers, below
-   * - ``0x0020..0x7FFF``
+     - registers, below
+   * - ``0x0020..0x0023``
+     - unmapped. ERROR
+     - RESULT_COUNT
+   * - ``0x0024..0x7FFF``
+     - unmapped. ERROR
      - unmapped. ERROR
    * - ``0x8000..0xFFFF``
+     - mask window, 8,192 words
      - mask window, 8,192 words
 
 Registers
@@ -327,6 +334,11 @@ Registers
      - RO, write clears
      - 0
      - bits 15:0, records in which an add saturated, saturating
+   * - ``0x20``
+     - RESULT_COUNT (release 1.2)
+     - RO, write clears
+     - 0
+     - bits 15:0, result records whose beat 3 has left on the result port, saturating
 
 Unused register bits read 0 and ignore writes. BUSY is set while a closed pattern is
 still in the pipeline, its accumulator update or its result output. A pattern dropped
@@ -335,6 +347,14 @@ does not set BUSY. A sticky STATUS bit is set whenever its counter would increme
 including when the counter has saturated. An event in the same cycle as a write that
 clears its counter or sticky bit is kept, so the counter reads 1 and the bit stays set. ACCESS_ERROR is set by every access that the
 core answers with ERROR.
+
+RESULT_COUNT counts a record in the cycle in which ``res_valid`` is high with
+``res_beat`` at 3, so a line of N positions with P passes adds N once its last pass
+has been sent, and nothing on the earlier passes. A record cut short by a core reset
+is not counted, and the core reset clears the counter. Records that drain after ENABLE
+is cleared are counted too. RESULT_COUNT has no STATUS bit.
+The scan controller compares it, line by line, with the records that the live view
+received.
 
 Mask window
 ~~~~~~~~~~~
