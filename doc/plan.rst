@@ -312,3 +312,98 @@ the freeze: the core now reads the AHB reset through an hclk register, because t
 into the core's synchroniser missed its crossing bound. After the freeze an RTL change
 needs a reason from a report, a review or a failing test, and the outline above stays
 as it is.
+
+Functional ECO: RESULT_COUNT
+----------------------------
+
+Release 1.2 adds RESULT_COUNT at ``0x20`` (see the interface note) as a functional ECO
+on the routed database of release 1.1, as a change reaches a block that the chip already
+holds. The RTL, model and bench of release 1.1 stay as they are. The change is a set of
+patches in ``eco/result_count/`` that ``make eco-design`` applies to a copy of the design
+under ``build/result_count/design``. The copy is synthesised again with the flow's own
+synthesis settings, and that netlist is what equivalence proves the ECO'd netlist against.
+
+The patched RTL changes three places:
+
+- The slave's unmapped decode leaves out word 8 (``0x20``), so such an access is
+  forwarded like a register access.
+- The register block gets ``access_result`` (address bit 3) and ``record_event``. Word 8
+  has the offset bits of CTRL, so ``register_write`` (``access_write`` without word 8)
+  replaces ``access_write`` in the write decode and in the refusal decode. The answer
+  takes ``{16'd0, result_count_q}`` for word 8, below the mask answer.
+- ``record_sent`` is ``res_valid & (res_beat == 3)`` at the top, the cycle in which a
+  record's fourth beat is on the port.
+
+The ECO adds logic beside the existing netlist, and every splice is exact at the
+registers, so the ECO'd netlist and the resynthesised RTL have the same next-state
+function at every register for every input and state, reachable or not:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - splice
+     - existing net or pin
+     - new function
+   * - slave state
+     - D of ``u_ahb_slave/state_q[1]``
+     - ``D & ~word8_taken``. ``word8_taken`` is an accepted transfer (``hsel``, ``htrans[1]``, ``hready``) in IDLE or ERROR_LAST, or an unused code, to byte ``0x0020`` of size word, with the core ready. Release 1.1 goes to ERROR_FIRST (``011``) there, and 1.2 to REQUEST (``001``), so only bit 1 differs.
+   * - register writes
+     - every pin of a ``u_regs`` cell on ``access_write``
+     - ``register_write = access_write & ~(access_address[3] & ~access_address[13])``
+   * - answer
+     - D of ``u_cdc/host_rdata[31:0]``
+     - with ``select = access_start & ~mask_stage_q[3] & access_address[3] & ~access_address[13]``, bits 15:0 become ``select ? result_count_q : D`` and bits 31:16 ``D & ~select``. A word-8 access is never a mask access, so the answer is valid in exactly those cycles.
+   * - counter
+     - new
+     - 16 scan flops ``u_regs/result_count_q``, with the next state of the other counters, a clear on ``access_start & access_write & access_result & ~access_window`` and ``record_sent`` as the event
+
+The delta logic is written once as a small module (``eco/result_count/delta.sv``) and
+mapped by Yosys and ABC to the kit's cells with the flow's barred cells. The ECO session
+reads that netlist and instantiates it into the database. The new flops take the names
+that the resynthesised netlist gives them, so equivalence pairs them by name.
+
+Placement and the clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new cells are placed at the mean position of their drivers and loads and legalised
+with every existing cell locked, so they go into free sites and no existing cell moves.
+The slave's splice lies beside the slave on the left edge, the answer splice beside the
+``host_rdata`` flops and the counter beside them. ``record_sent`` is one gate beside the
+result port registers, and its net crosses about 900 um to the counter, where repair
+buffers it. Each new flop joins an existing ``core_clk`` leaf near it that has fewer than
+eight sinks (the Liberty fanout limit of the tree), so the tree keeps its cells and
+places. Release 1.1 has 324 leaves with four sinks or fewer. Each flop gets its own tie
+for the reset pin, as in the rest of the core domain.
+
+Scan
+~~~~
+
+The 16 flops go into chain 5 between two ``u_regs`` flops, in order of position, with
+``scan_en`` from the nearest scan-enable buffer with spare fanout. Chain 5 grows from
+462 to 478 flops against 462 and 463 in the others, 3.5% over the shortest.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Repair runs only on the nets that the ECO changed or added, with every other net held
+(``dont_touch``), and hold repair only on the new paths' endpoints at the fast corner:
+the scan links between neighbouring flops and the spliced D pins. Every net whose pins
+changed loses its wire, and the incremental global route and a detailed route connect
+them. Antenna repair, fill and the GDS follow as in the ECO rounds of release 1.1.
+
+Frozen items
+~~~~~~~~~~~~
+
+``signoff/garwolin_vdi_eco1.toml`` holds the same locked limits and a ``[frozen]`` table on
+release 1.1's final database:
+
+- ``ports``, ``pins``, ``pin_order`` and ``outline``: the chip takes the block with no
+  change to its pins or outline.
+- ``placement``: no cell of release 1.1 moves or is removed.
+- ``clock_tree``: the tree keeps its cells, places and sinks, apart from the 16 new flops,
+  which ``except`` names with the reason.
+
+Targets of the ECO: no cell removed or moved, at most 250 cells added, timing, electrical,
+IR, DRC and LVS within the same limits, power at most 38.40 mW, and the ECO from release
+1.1's database to its GDS in under 45 minutes at 8 threads.
