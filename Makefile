@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-design synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: eco-design eco-synth eco-delta synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
         integration
 
@@ -115,6 +115,20 @@ integration:
 ECO_DESIGN = build/result_count/design
 eco-design:
 	eco/result_count/copy.sh $(ECO_DESIGN)
+
+# The patched copy through the flow's own synthesis, for equivalence
+ECO_SYNTH = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/result_count_synth
+eco-synth: eco-design
+	$(FLOW) FLOW_VARIANT=result_count_synth \
+	  VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)/design.json"))["files"]))')" \
+	  $(ECO_SYNTH)/1_2_yosys.v
+
+# The logic that the ECO adds, mapped to the slow corner's cells
+ECO_DELTA = build/result_count/delta
+eco-delta:
+	mkdir -p $(ECO_DELTA)
+	ln -sfn $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_DELTA)/stdcell_slow.lib
+	yosys -q -l $(ECO_DELTA)/yosys.log eco/result_count/delta.ys
 
 # CI: through global placement, then the checks on that database
 ci-place:
