@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-design eco-synth eco-delta synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: eco-design eco-synth eco-delta eco-result-count eco-result-count-steps signoff-eco signoff-eco-checks synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
         integration
 
@@ -63,14 +63,16 @@ eco2: eco1
 eco: eco2
 	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
-# The sign-off command first, then the measurements that it leaves to us. Every
-# step runs, and the target fails if any of them failed.
+# The sign-off command first, then the measurements that it leaves to us, for
+# release 1.1 and then for the ECO of release 1.2. Every step runs, and the
+# target fails if any of them failed.
 signoff: eco
 	status=0; \
 	signoff run signoff/garwolin_vdi.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory integration || status=1; \
+	{ $(MAKE) --no-print-directory eco-result-count-steps && $(MAKE) --no-print-directory signoff-eco-checks; } || status=1; \
 	exit $$status
 
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
@@ -129,6 +131,31 @@ eco-delta:
 	mkdir -p $(ECO_DELTA)
 	ln -sfn $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_DELTA)/stdcell_slow.lib
 	yosys -q -l $(ECO_DELTA)/yosys.log eco/result_count/delta.ys
+	python3 eco/result_count/delta_tcl.py $(ECO_DELTA)/delta.json $(ECO_DELTA)/delta.tcl
+
+# The ECO on release 1.1's final database, each step timed. The *-steps and
+# *-checks targets skip the phony chain of release 1.1, for make signoff,
+# which has just built it.
+ECO_RC_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/result_count
+eco-result-count: eco
+	$(MAKE) --no-print-directory eco-result-count-steps
+
+eco-result-count-steps: eco-synth eco-delta
+	WORK_HOME=$(WORK_HOME) eco/result_count/run.sh $(ECO_RESULTS) result_count
+
+# Sign-off of the ECO's configuration, then the own checks, views and trial on
+# the ECO's database. Every step runs, and the target fails if any failed.
+signoff-eco: eco-result-count
+	$(MAKE) --no-print-directory signoff-eco-checks
+
+signoff-eco-checks:
+	status=0; \
+	signoff run signoff/garwolin_vdi_eco1.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(MAKE) --no-print-directory integration-eco || status=1; \
+	$(MAKE) --no-print-directory compare-views || status=1; \
+	exit $$status
 
 # CI: through global placement, then the checks on that database
 ci-place:
