@@ -1,12 +1,16 @@
 Garwolin-VDI design review
 ==========================
 
-The plan was reviewed twice against the requirements, by working concrete cases through
-it. The first round covered ordinary operation, limits and mode changes, and the
-budgets (rows R1 to R11). The second round covered resets, ENABLE, the started vector
-and the power grid (rows S1 to S6). Each row gives the failing case, its severity, the
-fix now in the interface note or the plan, and the bench run or flow run that covers
-it. Bench runs are named by their plusargs (``test=core_reset``).
+The plan was reviewed three times against the requirements, by working concrete cases
+through it. The first round covered ordinary operation, limits and mode changes, and
+the budgets (rows R1 to R11). The second round covered resets, ENABLE, the started
+vector and the power grid (rows S1 to S6). The third round covered the plan of the
+functional ECO that adds RESULT_COUNT in release 1.2, with its RTL patch, on release
+1.1's final database (rows T1 to T14). Each row gives the failing case, its severity,
+the fix, and the bench run, test or flow run that covers it. The fixes of rows R and S
+are in the interface note or the plan, and those of rows T1 to T4 are still to be made
+in the ECO. A row of severity none gives a case that was worked through and found
+sound. Bench runs are named by their plusargs (``test=core_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +106,73 @@ it. Bench runs are named by their plusargs (``test=core_reset``).
      - After a lost pass 0 every later pass restarted the record, so the result held only the last pass.
      - Every write-back except the last sets the started bit, and INCOMPLETE is stored in the record, so later passes add to it and keep the flag.
      - bench ``test=review``
+   * - T1
+     - high
+     - The ECO plan lets each new flop join the nearest ``core_clk`` leaf with fewer than eight sinks, and does not keep it off gated leaves. Seen from the ``host_rdata`` and ``count_q`` flops of run 34, the nearest such leaves are ``clknet_leaf_90`` (41 um, two free places) and ``clknet_leaf_75`` (65 um, one), and the next is ``clknet_2_2__leaf_gen_tree[1].u_tree/sum_clk`` (93 um, five sinks), whose gate opens only while a beat passes E5. A counter flop there misses every record whose beat 3 leaves after the stream has stopped, so a line with LENGTH 1, PASSES 1 and one pattern reads 0, and a clearing write while no beats flow is lost. Of the 410 leaves with four sinks or fewer in run 34, 337 are behind a clock gate and 73 are not, so the plan's count of 324 takes gated leaves in.
+     - A new flop joins only a leaf that reaches the ``core_clk`` port through buffers and inverters alone, and a leaf's sinks are counted again after each flop joins it, so no leaf passes eight. Near the counter, ``clknet_leaf_90``, ``75``, ``84``, ``76``, ``88`` and ``102`` have 20 free places within 145 um.
+     - ECO run: a query that traces the clock pin of every new flop to ``core_clk`` with no clock gate on the way. Sign-off's equivalence of the ECO against the patched copy's synthesis, and ``test=result_count`` on the final netlist
+   * - T2
+     - high
+     - The ECO plan patches the RTL only, so the design copy keeps release 1.1's model, vector generator and testbench, which take 0x20 as unmapped. We built the testbench on the patched copy and ran its ten runs. Nine pass, and ``test=ahb`` fails in group ``unmapped`` ("write 0020 size 2 answered OKAY, expected ERROR", and the same for the read). No run reads or clears RESULT_COUNT while records are sent, so the count, its clear and its resets go untested, and the ECO's sign-off fails its bench check.
+     - Patches of the model, the vector generator and the testbench beside the ECO, which ``make eco-design`` applies to the copy alone. 0x20 leaves the unmapped group, which keeps 0x24, 0x28 and 0x3C. A new run reads 0x20 after lines of N positions and P passes, in the first access after each reset, and after records that drain with ENABLE clear, and it clears the counter in each core cycle around a record's beat 3. The write's answer carries the value from before the clear, so that value plus the next read must equal the records sent.
+     - bench ``test=ahb`` (group ``unmapped``) and ``test=result_count`` (to be written) on the patched copy, on RTL and on both netlists
+   * - T3
+     - medium
+     - RESULT_COUNT saturates at 0xFFFF after 65,535 records. Each record needs a closed pattern of 2,048 beats, so a bench run would take at least 134.2 million core cycles (1.28 s of simulated time), about 440 times the simulated time of the workload run, while sign-off gives all runs together 40 s. No bench run can reach the saturating branch or catch a mutant in it.
+     - A unit test of ``vdi_regs`` from the patched copy holds ``record_event`` high for 65,536 cycles and checks that the count holds at 0xFFFF, then clears it in an event cycle and expects 1.
+     - unit test of ``vdi_regs`` beside the ECO (to be written)
+   * - T4
+     - low
+     - The ECO plan names the 16 new flops under ``except`` of the ``[frozen]`` table, but the ECO's sign-off configuration has ``except = []``. We ran sign-off's frozen check on a copy of run 34's database with one flop added to ``clknet_leaf_76_core_clk_regs``, and it failed ``clock_tree`` with "u_regs.result_count_q[0]$_SDFFE_PN0P_ (added)".
+     - ``except`` names the flops as the check prints them (``u_regs.result_count_q*``), under the reason that the configuration already gives.
+     - sign-off's frozen check of the ECO
+   * - T5
+     - none
+     - Reads and writes at 0x1C, 0x20, 0x24, 0x28, 0x3C and 0x8020 were traced through the slave, the crossing, the register block and the answer, in release 1.1 and with the patch. 0x20 went to ERROR_FIRST with no request and now goes to REQUEST. The core then sees word 8 (address bit 3 set, window clear, offset of CTRL), where ``register_write`` is low and nothing is refused, so a read answers the count and a write clears it. 0x24, 0x28 and 0x3C stay unmapped, 0x1C stays SAT_COUNT, and 0x8020 stays a mask access, because the window bit keeps ``result_access``, ``select`` and the new term of ``register_write`` low. The splices were compared with the patched RTL for every input and state. The slave's next state differs only for an accepted word access to 0x0020 with the core ready in IDLE, ERROR_LAST or the codes 100, 110 and 111, and only in bit 1. ``access_write`` reaches two ``u_regs`` cells in run 34's netlist (``_0823_`` and ``_0824_``), and both take ``register_write``. With ``select`` high, ``answer_valid`` is high, and with ``access_start`` low both versions hold ``host_rdata``. Core words 9 to 15, which the slave never forwards, act as RESULT_COUNT in both.
+     - None needed.
+     - sign-off's equivalence of the ECO, bench ``test=ahb``
+   * - T6
+     - none
+     - A write to 0x20 loads ``{15'd0, record_event}``, so the counter reads 1 when beat 3 is on the port in the cycle of the clear and 0 otherwise, as the interface note requires. The write's answer carries the count from before the clear.
+     - None needed.
+     - ``test=result_count`` (to be written), unit test of ``vdi_regs`` (to be written)
+   * - T7
+     - none
+     - ``word8_taken`` needs ``host_core_ready``, so a 0x20 access pending at a core reset ends with ERROR as before, and one in the first cycles after the core leaves reset gets ERROR until the slave sees the release and then reads 0. The first NONSEQ to 0x20 after ``ahb_hresetn`` rises goes from IDLE to REQUEST. A clear that the core has taken before an AHB reset completes in the core, as for the other counters. The counter takes the core domain's synchronous reset.
+     - None needed.
+     - ``test=result_count`` (to be written): 0x20 in the first access after each reset and pending at a core reset
+   * - T8
+     - none
+     - ENABLE gates only the acceptance of beats in ``vdi_pixel_in``, so closed patterns drain and their records are counted after ENABLE clears. A core reset clears ``valid_q`` of ``vdi_result_out`` and the counter at the same edge. A record cut after beats 0 to 2 is not counted, and a beat 3 on the port in the cycle the reset acts is received while the counter reads 0 after the reset, which clears it.
+     - None needed.
+     - ``test=result_count`` (to be written)
+   * - T9
+     - none
+     - In run 34's traced chains, chain 5 holds 462 ``core_clk`` flops and grows to 478, 3.5% over the shortest chain (462), within 10%. It starts on a lane product register and ends on ``u_regs/count_q[3][11]``, holds no synchroniser stage and needs no lockup latch, and an insertion between two ``u_regs`` flops keeps its end. Chain 7 and its lockup latch are not touched. Five scan-enable nets whose buffers stand within 75 um of the ``host_rdata`` and ``u_regs`` flops have 17 free loads under the fanout limit of 8.
+     - None needed.
+     - our scan shift check on the ECO's database, sign-off's crossings and electrical checks
+   * - T10
+     - none
+     - Hold at the fast corner on sign-off's extraction of run 34. The free leaves near the counter arrive at 1.023 to 1.050 ns and the access flops at 1.026 to 1.027 ns, so the new paths see at most 0.03 ns of skew. Endpoints of the same kind hold with 0.14 to 0.17 ns (scan links into ``u_regs`` and ``host_rdata``), 0.25 ns (``count_q`` D) and 0.35 ns (``host_rdata`` D). The D pin of ``state_q[1]`` holds with 0.18 ns, and the splice puts a gate in front of it. ``record_sent`` runs about 1,080 um from the result registers, so it cannot fail hold. The counter's D pins and the ``u_regs`` registers behind ``register_write`` also end new paths, which the plan's list leaves out, and the margins above cover them.
+     - None needed.
+     - sign-off's hold at the slow and fast corners on the ECO's database
+   * - T11
+     - none
+     - Setup at the slow corner on sign-off's extraction of run 34. The D pin of ``state_q[1]`` has 8.52 ns of slack on its AHB input path (from ``ahb_htrans[1]`` after 9.0 ns of input delay), so a decode of a few gates fits. The ``host_rdata`` D pins have at least 3.92 ns. The splice stands ahead of those flops, so the qualified crossing from ``host_rdata`` to ``ahb_hrdata`` keeps its path and its 9.5 ns bound. ``res_valid`` and ``res_beat`` leave with at least 3.37 ns, and the new gate loads their register outputs beside the output buffers.
+     - None needed.
+     - sign-off's setup and maximum delay checks, both modes
+   * - T12
+     - none
+     - The free leaves near the counter arrive at 2.278 to 2.305 ns at the slow corner, inside run 34's range of 1.987 to 2.344 ns, so the insertion spread stays 0.357 ns against 0.5 ns. Joining a leaf adds one sink and no tree cell, and with the sinks counted after each join (row T1) no leaf passes the fanout limit of 8.
+     - None needed.
+     - our clock spread check, sign-off's clocks and electrical checks on the ECO's database
+   * - T13
+     - none
+     - The ECO adds no port and moves no pin, so ports, pins, pin order and outline stay as they are. Run 34's database has no free site (135,354 filler cells), and sign-off's frozen check on a copy with three fillers removed found no change in placement, so the fillers that make room for the new cells do not count as removed cells.
+     - None needed.
+     - sign-off's frozen check of the ECO
+   * - T14
+     - none
+     - The logic of the splice table, mapped by Yosys and ABC to the kit's slow library, came to 141 cells with the 16 flops. With 16 ties, buffers for the fanout of ``select`` and along ``record_sent``, and a few hold cells, we estimate about 190 cells against the limit of 250. An idle flop on a free ``core_clk`` leaf draws 3.8 to 4.4 uW in run 34's power report, so the 16 flops add about 0.07 mW to 38.20 mW, against 38.40 mW. Within 100 um of the counter, 68 runs of filler cells can take a padded flop.
+     - None needed.
+     - ECO run (cells added), sign-off's power check
