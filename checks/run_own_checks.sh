@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 results=${VDI_RESULTS:-build/flow/results/ihp-sg13g2/garwolin_vdi/base}
-out=build/checks/own
+out=${OWN_CHECKS_OUT:-build/checks/own}
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -102,7 +102,7 @@ else
 
     # The damaged case and a reference of the good database are timed with the
     # same planted slew limit, at the slow corner in func.
-    good_spef=build/checks/clocks/$(basename "$clock_db" .odb)/extracted.spef
+    good_spef=${CLOCKS_OUT:-build/checks/clocks/$(basename "$clock_db" .odb)}/extracted.spef
     [ -n "$clock_spef" ] && good_spef=$clock_spef
     [ -f "$good_spef" ] || good_spef=
     run_openroad_python tests/cases/clk_damage.py -- "$clock_db" "$out/clk_damaged.odb" \

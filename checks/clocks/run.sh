@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 database=${1:?usage: checks/clocks/run.sh DATABASE [SPEF]}
 spef=${2:-}
-out=build/checks/clocks/$(basename "$database" .odb)
+out=${CLOCKS_OUT:-build/checks/clocks/$(basename "$database" .odb)}
 corners=${CLOCK_CORNERS:-slow fast typ}
 modes=${CLOCK_MODES:-func shift}
 mkdir -p "$out"

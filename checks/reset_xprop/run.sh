@@ -4,7 +4,8 @@ cd "$(dirname "$0")/../.."
 
 source=${1:?rtl or a netlist}
 out=${2:-build/checks/reset_xprop}
-rtl_root=${3:-.}
+design_json=${XPROP_DESIGN_JSON:-design.json}
+rtl_root=${3:-$(dirname "$design_json")}
 mkdir -p "$out"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -23,7 +24,9 @@ if [ "$source" != rtl ]; then
 fi
 
 if [ "$source" = rtl ]; then
-    design=($(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open("design.json"))["files"]))' "$rtl_root"))
+    # The files of a design copy are listed from the project's root, so each is
+    # taken relative to its design.json and then looked up under rtl_root.
+    design=($(python3 -c 'import json, os, sys; home = os.path.dirname(sys.argv[1]) or "."; print(" ".join(sys.argv[2] + "/" + os.path.relpath(name, home) for name in json.load(open(sys.argv[1]))["files"]))' "$design_json" "$rtl_root"))
 else
     design=("$source")
 fi

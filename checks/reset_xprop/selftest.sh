@@ -2,10 +2,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
-out=build/checks/reset_xprop_selftest
+out=${XPROP_SELFTEST_OUT:-build/checks/reset_xprop_selftest}
+design_root=$(dirname "${XPROP_DESIGN_JSON:-design.json}")
 rm -rf "$out"
 mkdir -p "$out/bad"
-cp -r rtl "$out/bad/"
+cp -r "$design_root/rtl" "$out/bad/"
 (cd "$out/bad" && patch -s -p1 < "$root/tests/cases/reset_xprop_no_reset.patch") || { echo "X-CHECK SELFTEST FAIL: patch"; exit 1; }
 
 checks/reset_xprop/run.sh rtl "$out/good"

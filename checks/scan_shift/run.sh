@@ -18,7 +18,7 @@ if [ -z "$odb" ] || [ ! -f "$odb" ]; then
     exit 1
 fi
 chains=${2:-}
-out=build/scan/shift
+out=${SCAN_SHIFT_OUT:-build/scan/shift}
 broken_chain=5
 rm -rf "$out"
 mkdir -p "$out/models"
