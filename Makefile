@@ -13,7 +13,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 
 .PHONY: eco-design synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
-        integration
+        integration own-checks-eco views-eco integration-eco compare-views
 
 # FLOW STAGES
 synth:
@@ -64,13 +64,19 @@ eco: eco2
 	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
 # The sign-off command first, then the measurements that it leaves to us. Every
-# step runs, and the target fails if any of them failed.
+# step runs, and the target fails if any of them failed. The RESULT_COUNT steps
+# read the ECO's final database and its sign-off extraction, so they fail until
+# both exist.
 signoff: eco
 	status=0; \
 	signoff run signoff/garwolin_vdi.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory integration || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory views-eco || status=1; \
+	$(MAKE) --no-print-directory integration-eco || status=1; \
+	$(MAKE) --no-print-directory compare-views || status=1; \
 	exit $$status
 
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
@@ -115,6 +121,58 @@ integration:
 ECO_DESIGN = build/result_count/design
 eco-design:
 	eco/result_count/copy.sh $(ECO_DESIGN)
+
+# Checks and views of the ECO's database go under build/result_count, beside
+# release 1.1's, which they must not overwrite.
+RESULT_COUNT_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/result_count
+RESULT_COUNT_ODB = $(RESULT_COUNT_RESULTS)/6_final.odb
+RESULT_COUNT_OUT = build/result_count
+RESULT_COUNT_VIEWS = $(RESULT_COUNT_OUT)/views
+RESULT_COUNT_SPEF = build/signoff/garwolin_vdi_eco1/parasitics
+RESULT_COUNT_CHAINS = $(RESULT_COUNT_OUT)/scan/chains.tsv
+
+# The clock check extracts the routed wires itself, as for release 1.1. The
+# ECO's chains are traced from its database, and must hold every scan flop.
+own-checks-eco: eco-design
+	status=0; \
+	VDI_RESULTS=$(RESULT_COUNT_RESULTS) OWN_CHECKS_OUT=$(RESULT_COUNT_OUT)/checks/own \
+	  CLOCKS_OUT=$(RESULT_COUNT_OUT)/checks/clocks checks/run_own_checks.sh || status=1; \
+	SCAN_SHIFT_OUT=$(RESULT_COUNT_OUT)/scan/shift checks/scan_shift/run.sh $(RESULT_COUNT_ODB) || status=1; \
+	openroad -python -exit checks/scan_shift/coverage.py -- $(RESULT_COUNT_ODB) \
+	  $(RESULT_COUNT_OUT)/scan/shift/traced_chains.tsv --reference build/scan/chains.tsv || status=1; \
+	tests/cases/scan_coverage_dropped_flop.sh $(RESULT_COUNT_ODB) $(RESULT_COUNT_OUT)/scan/shift/traced_chains.tsv \
+	  $(RESULT_COUNT_OUT)/scan/coverage_dropped_flop || status=1; \
+	checks/reset_xprop/run.sh $(RESULT_COUNT_RESULTS)/6_final.v $(RESULT_COUNT_OUT)/checks/reset_xprop_final || status=1; \
+	XPROP_DESIGN_JSON=$(ECO_DESIGN)/design.json XPROP_SELFTEST_OUT=$(RESULT_COUNT_OUT)/checks/reset_xprop_selftest \
+	  checks/reset_xprop/selftest.sh || status=1; \
+	openroad -python -exit checks/floorplan_check.py -- $(RESULT_COUNT_ODB) || status=1; \
+	exit $$status
+
+views-eco:
+	mkdir -p $(dir $(RESULT_COUNT_CHAINS))
+	timeout 600 openroad -python -exit checks/scan_shift/trace_chains.py -- $(RESULT_COUNT_ODB) $(RESULT_COUNT_CHAINS)
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) VIEWS_SIGNOFF_SPEF=$(RESULT_COUNT_SPEF) VIEWS_SCAN_CHAINS=$(RESULT_COUNT_CHAINS) \
+	  scripts/handoff/views.sh $(RESULT_COUNT_ODB)
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) tests/cases/views_wrong_corner.sh
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) tests/cases/views_missing_scan_arcs.sh
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) tests/cases/views_kept_obstructions.sh
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) tests/cases/views_unmapped_name.sh
+	VIEWS_OUT=$(RESULT_COUNT_VIEWS) tests/cases/views_wide_straps.sh
+
+# The trial's two damaged cases write to build/integration/cases whatever
+# views they read, so they run with release 1.1's views only.
+integration-eco:
+	scripts/handoff/integration_trial.sh $(RESULT_COUNT_VIEWS) $(RESULT_COUNT_OUT)/integration/trial
+
+# Pins, size, pin order and outline must equal release 1.1's, and every port,
+# arc and corner of its Liberty models must still be there. Figures that moved
+# by more than 1% are listed.
+compare-views:
+	status=0; \
+	scripts/handoff/compare_views.sh build/views $(RESULT_COUNT_VIEWS) $(RESULT_COUNT_OUT)/compare || status=1; \
+	tests/cases/compare_views_moved_pin.sh build/views $(RESULT_COUNT_VIEWS) \
+	  $(RESULT_COUNT_OUT)/compare/cases/moved_pin || status=1; \
+	exit $$status
 
 # CI: through global placement, then the checks on that database
 ci-place:
