@@ -604,6 +604,81 @@ What the chip must keep
 - The resets meet the minimum lengths above, and the clocks and port budgets are met as given.
 - All views come from one ``make views`` run on one database.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the RESULT_COUNT register (*Garwolin-VDI interface*, section
+Registers) by a functional ECO on the final database of release 1.1. The ECO
+keeps the ports, pins, outline, placement and clock tree of release 1.1, and
+its new flops join existing ``core_clk`` leaves and the scan chains. Its
+database is ``build/flow/results/ihp-sg13g2/garwolin_vdi/result_count/6_final.odb``,
+and its sign-off configuration is ``signoff/garwolin_vdi_eco1.toml``.
+
+``make views-eco`` writes the views of release 1.2 into
+``build/result_count/views``, with the same files, checks and damaged cases as
+``make views`` and with the SPEF of the ECO's own sign-off extraction. The
+chain file is traced from the ECO's database. ``make integration-eco`` runs
+the integration trial on these views. Its two damaged cases run with the
+views of release 1.1 only, because they write into
+``build/integration/cases``. ``make own-checks-eco`` runs our own checks on
+the ECO's database into ``build/result_count``, and also checks that every
+scan flop stands in a traced chain.
+
+The chip's integrator replaces these views and keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - view
+     - release 1.2
+     - reason
+   * - ``garwolin_vdi.gds``
+     - replaced
+     - new cells and wires of the ECO
+   * - ``garwolin_vdi.lef``
+     - replaced
+     - the obstructions follow the ECO's wires. Pins and size are those of release 1.1
+   * - ``lib/*.lib``, both modes
+     - replaced
+     - port timing is written again from the ECO's database
+   * - ``garwolin_vdi.v``, ``garwolin_vdi_power.v``
+     - replaced
+     - the netlist holds the new flops and their logic
+   * - ``spef/*.spef``
+     - replaced
+     - sign-off's extraction of the ECO's database
+   * - ``scan_chains.tsv``
+     - replaced
+     - the chains hold the new flops
+   * - ``pin_order``
+     - kept
+     - same pins in the same order
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - kept
+     - the ECO uses the constraints of release 1.1
+   * - ``rules/*.tcl``
+     - kept
+     - the manufacturability rules and the track grid do not change
+
+The die, the core, the pins and their layers, the supply stripes, the
+reserved tracks and the port budgets stay as in release 1.1, so the chip
+keeps its floorplan and the block's place on it. The chip must time both
+modes again with the new models and SPEF, and check its layout again with
+the new GDS.
+
+``make compare-views`` compares the views of release 1.2 with those of
+release 1.1 in ``build/views`` and writes its report into
+``build/result_count/compare``. It fails on any difference in the LEF's
+pins (name, direction, layer and shape), the LEF's size, ``pin_order``, or
+the die and core of the two databases. It also fails when a model, port, arc
+or table of release 1.1's Liberty is missing. The port timing of every arc of
+each mode and corner is compared value for value, and a figure that moved by
+more than 1% of release 1.1's is listed with its change, without failing the
+target. ``tests/cases/compare_views_moved_pin.sh`` moves ``pix_data[40]`` by
+one Metal2 track (0.48 um) in a copy of the new abstract and passes only when
+the comparison fails on that pin alone.
+
 Tables from a run
 -----------------
 
