@@ -172,6 +172,8 @@ compare-views:
 	scripts/handoff/compare_views.sh build/views $(RESULT_COUNT_VIEWS) $(RESULT_COUNT_OUT)/compare || status=1; \
 	tests/cases/compare_views_moved_pin.sh build/views $(RESULT_COUNT_VIEWS) \
 	  $(RESULT_COUNT_OUT)/compare/cases/moved_pin || status=1; \
+	tests/cases/compare_views_lost_arc.sh build/views $(RESULT_COUNT_VIEWS) \
+	  $(RESULT_COUNT_OUT)/compare/cases/lost_arc || status=1; \
 	exit $$status
 
 # CI: through global placement, then the checks on that database

@@ -675,9 +675,10 @@ the die and core of the two databases. It also fails when a model, port, arc
 or table of release 1.1's Liberty is missing. The port timing of every arc of
 each mode and corner is compared value for value, and a figure that moved by
 more than 1% of release 1.1's is listed with its change, without failing the
-target. ``tests/cases/compare_views_moved_pin.sh`` moves ``pix_data[40]`` by
-one Metal2 track (0.48 um) in a copy of the new abstract and passes only when
-the comparison fails on that pin alone.
+target. Two test cases must be rejected for their own fault:
+
+- ``tests/cases/compare_views_moved_pin.sh`` moves ``pix_data[40]`` by one Metal2 track (0.48 um) in a copy of the new abstract;
+- ``tests/cases/compare_views_lost_arc.sh`` drops one arc of ``pix_data[3]`` from a copy of the slow functional model and raises the constraints of ``pix_data[2]`` by 0.05 ns, which must be listed as moved.
 
 Tables from a run
 -----------------
