@@ -371,10 +371,12 @@ with every existing cell locked, so they go into free sites and no existing cell
 The slave's splice lies beside the slave on the left edge, the answer splice beside the
 ``host_rdata`` flops and the counter beside them. ``record_sent`` is one gate beside the
 result port registers, and its net crosses about 900 um to the counter, where repair
-buffers it. Each new flop joins an existing ``core_clk`` leaf near it that has fewer than
-eight sinks (the Liberty fanout limit of the tree), so the tree keeps its cells and
-places. Release 1.1 has 324 leaves with four sinks or fewer. Each flop gets its own tie
-for the reset pin, as in the rest of the core domain.
+buffers it. Each new flop joins the nearest existing ``core_clk`` leaf that reaches the
+clock port through buffers and inverters alone, never one behind a clock gate, whose
+clock would stop while its enable is low. A leaf takes at most eight loads (the Liberty
+fanout limit of the tree), counted again after each flop joins it, so the tree keeps its
+cells and places. Near the answer registers six such leaves have 20 free places within
+145 um. Each flop gets its own tie for the reset pin, as in the rest of the core domain.
 
 Scan
 ~~~~

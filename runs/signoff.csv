@@ -16,3 +16,8 @@ garwolin_vdi,setup_slack_ns,1.47148
 garwolin_vdi,synth_cells,29627
 garwolin_vdi,timed_endpoints,16933
 garwolin_vdi,wire_length_um,2.41367e+06
+garwolin_vdi_eco1,bench_cycles_per_pattern,2048
+garwolin_vdi_eco1,bench_result_latency_cycles,12
+garwolin_vdi_eco1,bench_stream_end_ns,2.89022e+06
+garwolin_vdi_eco1,bench_stream_start_ns,1.64135e+06
+garwolin_vdi_eco1,synth_cells,29675

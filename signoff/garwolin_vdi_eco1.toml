@@ -18,8 +18,25 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the sixteen RESULT_COUNT flops are new sinks of existing core_clk leaves"
+except = [
+    "u_regs.result_count_q[0]$_SDFFE_PN0P_",
+    "u_regs.result_count_q[1]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[2]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[3]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[4]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[5]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[6]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[7]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[8]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[9]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[10]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[11]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[12]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[13]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[14]$_SDFFE_PP0P_",
+    "u_regs.result_count_q[15]$_SDFFE_PP0P_",
+]
+reason = "the sixteen RESULT_COUNT flops of release 1.2 are new sinks of existing core_clk leaves, which keep their cells and places"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -208,7 +208,8 @@ proc buffer_tree {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]
+            && [[$inst findITerm X] getNet] ne "NULL"} {
             lappend nets {*}[buffer_tree [pin_net $inst X]]
         }
     }
@@ -418,7 +419,9 @@ proc clock_nets {net} {
             if {$output eq "NULL"} {
                 set output [$inst findITerm Y]
             }
-            lappend nets {*}[clock_nets [$output getNet]]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets {*}[clock_nets [$output getNet]]
+            }
         }
     }
     return $nets
@@ -520,25 +523,26 @@ foreach net [$block getNets] {
     lappend held_nets $net
 }
 puts "eco: [llength $held_nets] unchanged nets held from repair"
-# Cells of release 1.1 keep their size, so that none needs a new place.
-set held_insts {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before_masters [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held_insts $inst
-    }
-}
+
 set repair_dont_use {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set_dont_use $repair_dont_use
-repair_design -slew_margin 30 -cap_margin 30
+repair_design -slew_margin 30 -cap_margin 30 -max_wire_length 400
 unset_dont_use $repair_dont_use
 repair_timing -hold -hold_margin 0.03 -setup_margin 0.0
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
-foreach inst $held_insts {
-    $inst setDoNotTouch 0
+# Cells of release 1.1 keep their size, so that none needs a new place. A
+# dont_touch on them would also bar buffers in front of their pins (RSZ-3006).
+set restored 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+        $inst swapMaster [$db findMaster [dict get $before_masters $name]]
+        incr restored
+    }
 }
+puts "eco: $restored resized cells of release 1.1 given their size back"
 legalise
 
 # CELLS ADDED
