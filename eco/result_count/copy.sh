@@ -14,6 +14,10 @@ for patch in eco/result_count/*.patch; do
     patch --no-backup-if-mismatch -s -p2 -d "$out" <"$patch"
 done
 
+# TEST CASES
+# The copy's cases come from its own generator and model, so they hold RESULT_COUNT.
+python3 "$out/tests/cases/gen_cases.py" >"$out/gen_cases.log"
+
 # DESIGN FILE
 # Sign-off reads the paths of design.json from the project's root.
 python3 - "$out" <<'PYTHON'
@@ -28,6 +32,7 @@ design["bench"]["files"] = [f"{out}/{name}" for name in design["bench"]["files"]
 design["bench"]["data"] = [f"{out}/{name}" for name in design["bench"]["data"]]
 design["spec"] = f"{out}/{design['spec']}"
 design["model"] = f"{out}/{design['model']}"
+design["bench"]["plusargs"] = [f"{entry} +cases={out}/tests/cases" for entry in design["bench"]["plusargs"]]
 json.dump(design, open(path, "w"), indent=2)
 open(path, "a").write("\n")
 PYTHON
