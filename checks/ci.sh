@@ -29,6 +29,21 @@ signoff run signoff/garwolin_vdi.toml -j 8 --only lock,design,bench,coverage,mut
 record "signoff lock, design, bench, coverage, mutants" $?
 tail -n 25 "$out/function.log"
 
+# RELEASE 1.2: RESULT_COUNT ON THE PATCHED COPY
+make eco-design >"$out/eco_design.log" 2>&1
+record "patched copy of release 1.2 (make eco-design)" $?
+tail -n 3 "$out/eco_design.log"
+
+signoff run signoff/garwolin_vdi_eco1.toml -j 8 --only lock,design,bench,coverage,mutants --out "$out/eco_function" \
+    >"$out/eco_function.log" 2>&1
+record "signoff lock, design, bench, coverage, mutants of release 1.2" $?
+tail -n 25 "$out/eco_function.log"
+
+# The unit test must pass the patched register block and reject one whose counter wraps.
+eco/result_count/unit_test_selftest.sh >"$out/result_count_unit.log" 2>&1
+record "RESULT_COUNT unit test and its wrapping counter" $?
+grep "unit_selftest\|summary" "$out/result_count_unit.log"
+
 # FOUR-STATE RESET
 checks/reset_xprop/selftest.sh >"$out/reset_xprop.log" 2>&1
 record "four-state reset check and its damaged copy" $?
