@@ -6,7 +6,7 @@ through it. The first round covered ordinary operation, limits and mode changes,
 the budgets (rows R1 to R11). The second round covered resets, ENABLE, the started
 vector and the power grid (rows S1 to S6). The third round covered the plan of the
 functional ECO that adds RESULT_COUNT in release 1.2, with its RTL patch, on release
-1.1's final database (rows T1 to T14). Each row gives the failing case, its severity,
+1.1's final database (rows T1 to T14), and T15 is a fault that its bench found. Each row gives the failing case, its severity,
 the fix, and the bench run, test or flow run that covers it. The fixes of rows R and S
 are in the interface note or the plan, and those of rows T1 to T4 are still to be made
 in the ECO. A row of severity none gives a case that was worked through and found
@@ -176,3 +176,8 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - The logic of the splice table, mapped by Yosys and ABC to the kit's slow library, came to 141 cells with the 16 flops. With 16 ties, buffers for the fanout of ``select`` and along ``record_sent``, and a few hold cells, we estimate about 190 cells against the limit of 250. An idle flop on a free ``core_clk`` leaf draws 3.8 to 4.4 uW in run 34's power report, so the 16 flops add about 0.07 mW to 38.20 mW, against 38.40 mW. Within 100 um of the counter, 68 runs of filler cells can take a padded flop.
      - None needed.
      - ECO run (cells added), sign-off's power check
+   * - T15
+     - medium
+     - Found by the bench of release 1.2, not by reading the plan. A core reset falls while the fourth record of a line is on the result port, before its beat 3. In the cycle in which ``res_valid`` falls, the clock-gated beat registers load beat 3 (``res_beat`` 3, the next ``res_data``), because ``advance`` in the result port does not look at the reset. The interface note requires the last beat to be kept while ``res_valid`` is low. Release 1.1's RTL fails the same case in the same way.
+     - ``advance`` is gated with the core reset in the patch, and the ECO puts one AND gate in front of the clock gate's enable.
+     - bench ``test=result_count_cut`` (group ``cut record``), on the RTL and on the final netlist; sign-off's equivalence of the ECO

@@ -247,7 +247,10 @@ enters. Counting the ``core_clk`` edge that samples beat 2047 on the pins as edg
 the edge at which the receiver samples result beat 3 is edge 12. The result port has
 no back-pressure. Results leave in the order in which their patterns close. While
 ``res_valid`` is low, ``res_beat``, ``res_pos`` and ``res_data`` keep the values of the
-last result beat. They are undefined before the first result after power-up.
+last result beat. They are undefined before the first result after power-up. Release
+1.1 breaks this rule in one case: when a core reset cuts a record short, the three
+outputs take the next beat's values in the cycle in which ``res_valid`` falls. Release
+1.2 keeps the last beat there too.
 
 AHB-Lite slave
 --------------

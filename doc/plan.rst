@@ -333,9 +333,12 @@ The patched RTL changes three places:
   takes ``{16'd0, result_count_q}`` for word 8, below the mask answer.
 - ``record_sent`` is ``res_valid & (res_beat == 3)`` at the top, the cycle in which a
   record's fourth beat is on the port.
+- The result port's ``advance`` is low in the cycle of a core reset. In release 1.1 the
+  beat registers loaded the next beat in that cycle while ``res_valid`` fell, against
+  the interface note. The bench of release 1.2 found it with a record cut by a core reset.
 
 The ECO adds logic beside the existing netlist, and every splice is exact at the
-registers, so the ECO'd netlist and the resynthesised RTL have the same next-state
+registers and at the clock gate's enable, so the ECO'd netlist and the resynthesised RTL have the same next-state
 function at every register for every input and state, reachable or not:
 
 .. list-table::
@@ -354,6 +357,9 @@ function at every register for every input and state, reachable or not:
    * - answer
      - D of ``u_cdc/host_rdata[31:0]``
      - with ``select = access_start & ~mask_stage_q[3] & access_address[3] & ~access_address[13]``, bits 15:0 become ``select ? result_count_q : D`` and bits 31:16 ``D & ~select``. A word-8 access is never a mask access, so the answer is valid in exactly those cycles.
+   * - result port
+     - ``GATE`` of the clock gate ``u_result_out/u_gate/u_cell``
+     - ``advance & core_reset_n``, one gate beside the clock gate
    * - counter
      - new
      - 16 scan flops ``u_regs/result_count_q``, with the next state of the other counters, a clear on ``access_start & access_write & access_result & ~access_window`` and ``record_sent`` as the event

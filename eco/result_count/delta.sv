@@ -23,7 +23,11 @@ module result_count_delta (
   input  logic [15:0] count_q,
   output logic [15:0] count_next,
   input  logic [31:0] rdata_next,
-  output logic [31:0] rdata_next_eco
+  output logic [31:0] rdata_next_eco,
+  // RESULT PORT
+  input  logic        result_reset_n,
+  input  logic        result_advance,
+  output logic        result_advance_eco
 );
 
   // SLAVE
@@ -69,6 +73,14 @@ module result_count_delta (
   assign select         = access_start & ~mask_answer & result_access;
   assign rdata_next_eco = select ? {16'd0, count_q} : rdata_next;
 
+  // RESULT PORT
+  // The beat registers' clock gate stays shut in the cycle of a core reset.
+  result_count_hold u_hold (
+    .reset_n     (result_reset_n),
+    .advance     (result_advance),
+    .advance_eco (result_advance_eco)
+  );
+
 endmodule
 
 // Kept apart, so that one net crosses from the result port to the counter.
@@ -79,5 +91,16 @@ module result_count_event (
 );
 
   assign record_sent = res_valid & res_beat[0] & res_beat[1];
+
+endmodule
+
+// Kept apart, beside the result port's clock gate.
+module result_count_hold (
+  input  logic reset_n,
+  input  logic advance,
+  output logic advance_eco
+);
+
+  assign advance_eco = reset_n & advance;
 
 endmodule

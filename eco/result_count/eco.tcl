@@ -249,8 +249,17 @@ proc nearest_net {nets point limit} {
     }
     return $best
 }
-set reset_net [nearest_net [buffer_tree [$block findNet core_reset_n]] $answer_centre 8]
-puts "eco: core reset taken from [$reset_net getName]"
+set reset_nets [buffer_tree [$block findNet core_reset_n]]
+set reset_net [nearest_net $reset_nets $answer_centre 8]
+puts "eco: core reset taken from [$reset_net getName] for the register block"
+
+# The result port's beat registers, behind their clock gate
+set result_gate [$block findInst u_result_out/u_gate/u_cell]
+if {$result_gate eq "NULL"} {
+    error "eco: no clock gate u_result_out/u_gate/u_cell"
+}
+set result_reset_net [nearest_net $reset_nets [centre $result_gate] 8]
+puts "eco: core reset taken from [$result_reset_net getName] for the result port"
 
 set port_nets [dict create \
     ahb_hsel [list [port_net ahb_hsel]] \
@@ -274,7 +283,10 @@ set port_nets [dict create \
     count_next $next_nets \
     rdata_next_eco [lmap bit [bits 32] {new_net "u_cdc/host_rdata_next_$bit"}] \
     register_write [list [new_net u_regs/register_write]] \
-    state1_next_eco [list [new_net u_ahb_slave/state_next_1]]]
+    state1_next_eco [list [new_net u_ahb_slave/state_next_1]] \
+    result_reset_n [list $result_reset_net] \
+    result_advance [list [pin_net $result_gate GATE]] \
+    result_advance_eco [list [new_net u_result_out/advance_eco]]]
 
 # DELTA CELLS
 source $::env(ECO_DELTA_TCL)
@@ -322,12 +334,14 @@ foreach port $delta_ports {
 puts "eco: [llength $delta_insts] delta cells"
 
 # SPLICES
-# The answer registers and the slave's state bit 1 take the delta's outputs,
-# and the register block's readers of access_write take register_write.
+# The answer registers, the slave's state bit 1 and the result port's clock
+# gate take the delta's outputs, and the register block's readers of
+# access_write take register_write.
 foreach iterm $host_rdata_pins net [dict get $port_nets rdata_next_eco] {
     move_pin $iterm $net
 }
 move_pin [$state1 findITerm D] [lindex [dict get $port_nets state1_next_eco] 0]
+move_pin [$result_gate findITerm GATE] [lindex [dict get $port_nets result_advance_eco] 0]
 set register_write [lindex [dict get $port_nets register_write] 0]
 set moved 0
 foreach iterm [[lindex [dict get $port_nets access_write] 0] getITerms] {
@@ -389,6 +403,8 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 
+# Flops and wide cells keep one free site on each side (rules/placement_padding.tcl).
+source rules/placement_padding.tcl
 proc legalise {} {
     set locked {}
     foreach inst [$::block getInsts] {

@@ -144,3 +144,17 @@ index 8256130..849ffdf 100644
    assign answer_error = access_start & refused;
  
    assign enable        = enable_q;
+diff --git a/a/rtl/vdi_result_out.sv b/b/rtl/vdi_result_out.sv
+index f730dcc..0d7e08a 100644
+--- a/a/rtl/vdi_result_out.sv
++++ b/b/rtl/vdi_result_out.sv
+@@ -17,7 +17,8 @@ module vdi_result_out (
+   logic       advance;
+   logic [1:0] beat_next;
+ 
+-  assign advance   = start | (valid_q & (beat_q != 2'd3));
++  // Nothing loads in the cycle of a core reset, so the port keeps the last beat.
++  assign advance   = reset_n & (start | (valid_q & (beat_q != 2'd3)));
+   assign beat_next = start ? 2'd0 : beat_q + 2'd1;
+ 
+   always_ff @(posedge clk) begin
