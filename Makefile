@@ -150,6 +150,8 @@ signoff-eco: eco-result-count
 signoff-eco-checks:
 	status=0; \
 	signoff run signoff/garwolin_vdi_eco1.toml -j 8 --record || status=1; \
+	python3 eco/result_count/worst_paths.py build/signoff/garwolin_vdi build/signoff/garwolin_vdi_eco1 \
+	  | tee build/result_count/worst_paths.md || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	$(MAKE) --no-print-directory views-eco || status=1; \
 	$(MAKE) --no-print-directory integration-eco || status=1; \

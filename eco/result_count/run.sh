@@ -34,6 +34,7 @@ ECO_IN=$start/6_final.odb ECO_SPEF_DIR=build/result_count/parasitics/parasitics 
     ECO_SYNTH_NETLIST=$work/results/ihp-sg13g2/garwolin_vdi/result_count_synth/1_2_yosys.v \
     "${flow[@]}" run RUN_SCRIPT=eco/result_count/eco.tcl RUN_LOG_NAME_STEM=6_eco_result_count
 test -f "$results/6_eco_retry.odb"
+grep "^eco" "$work/logs/ihp-sg13g2/garwolin_vdi/$variant/6_eco_result_count.log" >build/result_count/eco_summary.txt
 timed "insertion, placement, repair, global route"
 
 ECO_ROUTE_STEP=signals "${flow[@]}" run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=6_eco_route_signals
