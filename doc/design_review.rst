@@ -8,8 +8,8 @@ vector and the power grid (rows S1 to S6). The third round covered the plan of t
 functional ECO that adds RESULT_COUNT in release 1.2, with its RTL patch, on release
 1.1's final database (rows T1 to T14), and T15 is a fault that its bench found. Each row gives the failing case, its severity,
 the fix, and the bench run, test or flow run that covers it. The fixes of rows R and S
-are in the interface note or the plan, and those of rows T1 to T4 are still to be made
-in the ECO. A row of severity none gives a case that was worked through and found
+are in the interface note or the plan, and those of rows T1 to T4 and T15 are in the
+ECO and its bench. A row of severity none gives a case that was worked through and found
 sound. Bench runs are named by their plusargs (``test=core_reset``).
 
 .. list-table::
@@ -115,12 +115,12 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - high
      - The ECO plan patches the RTL only, so the design copy keeps release 1.1's model, vector generator and testbench, which take 0x20 as unmapped. We built the testbench on the patched copy and ran its ten runs. Nine pass, and ``test=ahb`` fails in group ``unmapped`` ("write 0020 size 2 answered OKAY, expected ERROR", and the same for the read). No run reads or clears RESULT_COUNT while records are sent, so the count, its clear and its resets go untested, and the ECO's sign-off fails its bench check.
      - Patches of the model, the vector generator and the testbench beside the ECO, which ``make eco-design`` applies to the copy alone. 0x20 leaves the unmapped group, which keeps 0x24, 0x28 and 0x3C. A new run reads 0x20 after lines of N positions and P passes, in the first access after each reset, and after records that drain with ENABLE clear, and it clears the counter in each core cycle around a record's beat 3. The write's answer carries the value from before the clear, so that value plus the next read must equal the records sent.
-     - bench ``test=ahb`` (group ``unmapped``) and ``test=result_count`` (to be written) on the patched copy, on RTL and on both netlists
+     - bench ``test=ahb`` (group ``unmapped``) and ``test=result_count`` on the patched copy, on RTL and on both netlists
    * - T3
      - medium
      - RESULT_COUNT saturates at 0xFFFF after 65,535 records. Each record needs a closed pattern of 2,048 beats, so a bench run would take at least 134.2 million core cycles (1.28 s of simulated time), about 440 times the simulated time of the workload run, while sign-off gives all runs together 40 s. No bench run can reach the saturating branch or catch a mutant in it.
      - A unit test of ``vdi_regs`` from the patched copy holds ``record_event`` high for 65,536 cycles and checks that the count holds at 0xFFFF, then clears it in an event cycle and expects 1.
-     - unit test of ``vdi_regs`` beside the ECO (to be written)
+     - unit test of ``vdi_regs`` (``eco/result_count/unit_test.sh``), which must also reject a counter that wraps (``tests/cases/result_count_wrap.patch``)
    * - T4
      - low
      - The ECO plan names the 16 new flops under ``except`` of the ``[frozen]`` table, but the ECO's sign-off configuration has ``except = []``. We ran sign-off's frozen check on a copy of run 34's database with one flop added to ``clknet_leaf_76_core_clk_regs``, and it failed ``clock_tree`` with "u_regs.result_count_q[0]$_SDFFE_PN0P_ (added)".
@@ -135,17 +135,17 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - none
      - A write to 0x20 loads ``{15'd0, record_event}``, so the counter reads 1 when beat 3 is on the port in the cycle of the clear and 0 otherwise, as the interface note requires. The write's answer carries the count from before the clear.
      - None needed.
-     - ``test=result_count`` (to be written), unit test of ``vdi_regs`` (to be written)
+     - ``test=result_count`` (group ``clear sweep``), unit test of ``vdi_regs``
    * - T7
      - none
      - ``word8_taken`` needs ``host_core_ready``, so a 0x20 access pending at a core reset ends with ERROR as before, and one in the first cycles after the core leaves reset gets ERROR until the slave sees the release and then reads 0. The first NONSEQ to 0x20 after ``ahb_hresetn`` rises goes from IDLE to REQUEST. A clear that the core has taken before an AHB reset completes in the core, as for the other counters. The counter takes the core domain's synchronous reset.
      - None needed.
-     - ``test=result_count`` (to be written): 0x20 in the first access after each reset and pending at a core reset
+     - ``test=core_reset``, ``test=ahb_reset`` and ``test=both_resets`` read RESULT_COUNT in their register checks after each reset, and ``test=result_count`` (group ``core reset``) reads it after a core reset in mid-line. A 0x20 access pending at a core reset is not a case of its own.
    * - T8
      - none
      - ENABLE gates only the acceptance of beats in ``vdi_pixel_in``, so closed patterns drain and their records are counted after ENABLE clears. A core reset clears ``valid_q`` of ``vdi_result_out`` and the counter at the same edge. A record cut after beats 0 to 2 is not counted, and a beat 3 on the port in the cycle the reset acts is received while the counter reads 0 after the reset, which clears it.
      - None needed.
-     - ``test=result_count`` (to be written)
+     - ``test=result_count`` (groups ``enable clear`` and ``core reset``), ``test=result_count_cut``
    * - T9
      - none
      - In run 34's traced chains, chain 5 holds 462 ``core_clk`` flops and grows to 478, 3.5% over the shortest chain (462), within 10%. It starts on a lane product register and ends on ``u_regs/count_q[3][11]``, holds no synchroniser stage and needs no lockup latch, and an insertion between two ``u_regs`` flops keeps its end. Chain 7 and its lockup latch are not touched. Five scan-enable nets whose buffers stand within 75 um of the ``host_rdata`` and ``u_regs`` flops have 17 free loads under the fanout limit of 8.
