@@ -289,6 +289,8 @@ set port_nets [dict create \
     result_advance_eco [list [new_net u_result_out/advance_eco]]]
 
 # DELTA CELLS
+# Their names hold no '/', which OpenSTA would read as a path into a module
+# instance of that name when it reads the views' SPEF (run 37).
 source $::env(ECO_DELTA_TCL)
 set bit_nets [dict create]
 foreach port $delta_ports {
@@ -305,10 +307,10 @@ set delta_insts {}
 set driven [dict create]
 foreach cell $delta_cells {
     lassign $cell name master pins
-    set inst [new_inst $master "eco_result_count/$name"]
+    set inst [new_inst $master "eco_result_count_[string map {/ _} $name]"]
     foreach {pin bit} $pins {
         if {![dict exists $bit_nets $bit]} {
-            dict set bit_nets $bit [new_net "eco_result_count/net_$bit"]
+            dict set bit_nets $bit [new_net "eco_result_count_net_$bit"]
         }
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL"} {
@@ -576,7 +578,7 @@ foreach inst [$block getInsts] {
         dict incr kinds flops
     } elseif {$master eq "sg13g2_tiehi"} {
         dict incr kinds ties
-    } elseif {[string match eco_result_count/* $name]} {
+    } elseif {[string match eco_result_count_* $name]} {
         dict incr kinds logic
     } elseif {[string match sg13g2_dlygate* $master]} {
         dict incr kinds "hold buffers"
