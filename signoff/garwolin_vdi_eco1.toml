@@ -111,3 +111,26 @@ reason = "the answer is held by the core from before the acknowledge rises until
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite: a transfer is taken on htrans[1] alone, since NONSEQ and SEQ are served alike and IDLE and BUSY alike"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 250
+
+[[goal]]
+figure = "power_mw"
+max = 38.40
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
