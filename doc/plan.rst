@@ -387,9 +387,11 @@ cells and places. Near the answer registers six such leaves have 20 free places 
 Scan
 ~~~~
 
-The 16 flops go into chain 5 between two ``u_regs`` flops, in order of position, with
-``scan_en`` from the nearest scan-enable buffer with spare fanout. Chain 5 grows from
-462 to 478 flops against 462 and 463 in the others, 3.5% over the shortest.
+The 16 flops go into the chain link between the two error counter flops nearest to them,
+in order of position from the upstream one, with ``scan_en`` from the nearest net of its
+buffer tree with spare fanout. On release 1.1 that link is ``u_regs/count_q[0][2]`` to
+``u_regs/count_q[0][1]`` in chain 6, which grows from 462 to 478 flops against 462 and
+463 in the others, 3.5% over the shortest.
 
 Repair and routing
 ~~~~~~~~~~~~~~~~~~
