@@ -180,7 +180,7 @@ own-checks-eco: eco-design
 	  $(RESULT_COUNT_OUT)/scan/coverage_dropped_flop || status=1; \
 	checks/reset_xprop/run.sh $(RESULT_COUNT_RESULTS)/6_final.v $(RESULT_COUNT_OUT)/checks/reset_xprop_final || status=1; \
 	XPROP_DESIGN_JSON=$(ECO_DESIGN)/design.json XPROP_SELFTEST_OUT=$(RESULT_COUNT_OUT)/checks/reset_xprop_selftest \
-	  checks/reset_xprop/selftest.sh || status=1; \
+	  XPROP_DAMAGE_PATCH=tests/cases/reset_xprop_no_reset_result_count.patch checks/reset_xprop/selftest.sh || status=1; \
 	openroad -python -exit checks/floorplan_check.py -- $(RESULT_COUNT_ODB) || status=1; \
 	exit $$status
 

@@ -4,10 +4,11 @@ cd "$(dirname "$0")/../.."
 root=$PWD
 out=${XPROP_SELFTEST_OUT:-build/checks/reset_xprop_selftest}
 design_root=$(dirname "${XPROP_DESIGN_JSON:-design.json}")
+damage=${XPROP_DAMAGE_PATCH:-tests/cases/reset_xprop_no_reset.patch}
 rm -rf "$out"
 mkdir -p "$out/bad"
 cp -r "$design_root/rtl" "$out/bad/"
-(cd "$out/bad" && patch -s -p1 < "$root/tests/cases/reset_xprop_no_reset.patch") || { echo "X-CHECK SELFTEST FAIL: patch"; exit 1; }
+(cd "$out/bad" && patch -s -p1 < "$root/$damage") || { echo "X-CHECK SELFTEST FAIL: patch $damage"; exit 1; }
 
 checks/reset_xprop/run.sh rtl "$out/good"
 good=$?

@@ -54,6 +54,8 @@ status=$?
 log=$out/compare/compare.log
 grep -q "^liberty FAIL: 1 difference$" "$log" || fail "the comparison did not find exactly one lost arc, see $log"
 grep -q "^  garwolin_vdi_slow: arc pix_data\[3\] .* is missing$" "$log" || fail "the comparison did not name the arc, see $log"
-grep -q "^  garwolin_vdi_slow pix_data\[2\] .*: +0.05000 ns" "$log" || fail "the moved constraints of pix_data[2] are not listed, see $log"
+# The log shows the largest moves only, so the full list is read.
+grep -q "^garwolin_vdi_slow	pix_data\[2\] [^	]*	+0.05000 ns	" "$out/compare/liberty_moved.tsv" \
+    || fail "the moved constraints of pix_data[2] are not listed, see $out/compare/liberty_moved.tsv"
 grep -q "^COMPARE FAIL: liberty$" "$log" || fail "the comparison failed on more than the model, see $log"
 echo "COMPARE CASE PASS: a model that lost an arc is rejected, and the moved figures are listed"
