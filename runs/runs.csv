@@ -36,3 +36,6 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 33,33_eco_fanout_probe.rst,probe of the ECO of d607f49 on the flow results of run 30,1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 30 passed; own checks pass; ECO 20+0+0 cells
 34,34_release_1_1.rst,make signoff of 3b3128e from a clean clone (release 1.1),1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 29 passed; every own check passes; spread 0.357 ns; ECO 20+0+0 cells; power 38.20 mW; exit 0; 1 h 28 min
 35,34_release_1_1.rst,signoff run --release on the database of run 34 in the checkout,1.471,,0.026,0,0,0,35471,53.8,2721.6x1360.8,SIGNOFF PASS: 30 passed (release; lock applied; no pending row)
+36,36_result_count_eco_probes.rst,RESULT_COUNT ECO of ef5c516 on run 34's database; first attempt stopped in the antenna session,1.483,,0.025,0,0,0,35635,53.9,2721.6x1360.8,layout and timing groups pass (18); ECO 163 cells; first attempt: DPL-0033 padding on 41 cells
+37,36_result_count_eco_probes.rst,RESULT_COUNT ECO of 3298eae on run 34's database,1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,30 passed; record failed (no --record); views-eco failed on delta names with '/'
+38,36_result_count_eco_probes.rst,RESULT_COUNT ECO of 88ac4cc on run 34's database,,,,,,,35635,53.9,2721.6x1360.8,views and trial pass; own checks pass with ce30dfb's damaged inputs; sign-off not run
