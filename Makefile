@@ -262,6 +262,13 @@ picture-routed:
 	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(ECO_RESULTS)/6_final.odb VDI_PICTURE_PNG=runs/routed.png \
 	  VDI_PICTURE_ROUTED=1 $(OPENROAD) scripts/layout_picture.tcl
 
+# The register block's corner of the ECO's database, with the cells that the
+# ECO added highlighted
+picture-eco:
+	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(RESULT_COUNT_ODB) VDI_PICTURE_PNG=runs/result_count.png \
+	  VDI_PICTURE_HIGHLIGHT="eco_result_count_* u_regs/result_count_*" VDI_PICTURE_AREA="780 880 1140 1160" \
+	  $(OPENROAD) scripts/layout_picture.tcl
+
 # Core outline from the first synthesis
 outline:
 	python3 scripts/outline.py $(WORK_HOME)/reports/ihp-sg13g2/garwolin_vdi/base/synth_stat.txt $(CHECK_LIBS)

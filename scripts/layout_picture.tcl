@@ -19,6 +19,19 @@ if {![gui::enabled]} {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
 
-    set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-    save_image -resolution [expr {$height / 400.0}] $::env(VDI_PICTURE_PNG)
+    # Cells named by the patterns, drawn in the first highlight colour
+    if {[info exists ::env(VDI_PICTURE_HIGHLIGHT)]} {
+        foreach pattern $::env(VDI_PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
+    }
+
+    if {[info exists ::env(VDI_PICTURE_AREA)]} {
+        lassign $::env(VDI_PICTURE_AREA) left bottom right top
+        save_image -area [list $left $bottom $right $top] -resolution [expr {($top - $bottom) / 600.0}] \
+            $::env(VDI_PICTURE_PNG)
+    } else {
+        set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+        save_image -resolution [expr {$height / 400.0}] $::env(VDI_PICTURE_PNG)
+    }
 }
