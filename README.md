@@ -171,6 +171,7 @@ The project needs these installed tools:
 | `tb/` | self-checking testbench |
 | `model/` | reference model (Python) |
 | `tests/cases/` | generated test vectors with their generator, and inputs of our own checks |
+| `eco/result_count/` | release 1.2: the RTL, model, bench and case patches, the ECO's added logic and its session |
 | `flow/` | ORFS configuration, SDC by mode, hooks |
 | `rules/` | the chip's manufacturability rules, applied at build time |
 | `checks/` | our own checks: floorplan and scan targets, four-state reset, scan shift, rule measurements |
@@ -184,6 +185,11 @@ The project needs these installed tools:
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make route`, `make gds` | flow stages, each saving its database under `build/flow` |
 | `make eco` | the three ECO rounds on the routed database (variants `eco1`, `eco2`, `eco`) |
-| `make signoff` | rebuilds to GDS and the ECO, and runs the full sign-off with `--record`, our own checks, the views and the integration trial |
+| `make signoff` | rebuilds release 1.1 to GDS and its ECO rounds, runs its full sign-off with `--record`, our own checks, the views and the integration trial, and then the same for the RESULT_COUNT ECO of release 1.2 (`make signoff-eco`) |
 | `make views`, `make integration` | the hand-off views of the final database and the integration trial on them |
+| `make eco-design`, `make eco-synth` | release 1.2: the patched copy of the design under `build/result_count/design`, and its synthesis with the flow's settings |
+| `make eco-result-count` | release 1.2: the RESULT_COUNT ECO on release 1.1's final database, each step timed (`build/result_count/steps.tsv`) |
+| `make signoff-eco` | release 1.2: sign-off of `signoff/garwolin_vdi_eco1.toml` with `--record`, the worst paths before and after, our own checks, views, integration trial and the comparison with release 1.1's views |
+| `make own-checks-eco`, `make views-eco`, `make integration-eco`, `make compare-views` | the release 1.2 steps of `make signoff-eco` one by one |
+| `make picture-eco` | the register block's corner of the ECO's database, with the added cells highlighted |
 | `make ci` | the landing checks |
