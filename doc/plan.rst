@@ -417,3 +417,22 @@ release 1.1's final database:
 Targets of the ECO: no cell removed or moved, at most 250 cells added, timing, electrical,
 IR, DRC and LVS within the same limits, power at most 38.40 mW, and the ECO from release
 1.1's database to its GDS in under 45 minutes at 8 threads.
+
+Steps
+~~~~~
+
+``make signoff`` builds release 1.1 and signs it off, and then runs the ECO on its final
+database. ``make eco-design`` and ``make eco-synth`` give the patched copy and its
+netlist, and ``make eco-delta`` maps the delta. ``eco/result_count/run.sh`` then runs the
+ECO in the flow's variant ``result_count`` and times each step:
+
+- sign-off's extraction of release 1.1's database, one SPEF a corner, read by the session;
+- the ECO session (``eco/result_count/eco.tcl``): cells, splices, placement, clock, scan,
+  repair and the incremental global route;
+- the detailed route of the changed nets (``flow/eco/route.tcl``, step ``signals``);
+- antenna repair and fill, as in the ECO rounds of release 1.1;
+- the flow's final report and the GDS.
+
+``make signoff-eco`` signs off ``signoff/garwolin_vdi_eco1.toml`` and runs our own
+checks, the views, the integration trial and the comparison of the views with release
+1.1's on the ECO's database.
