@@ -18,6 +18,18 @@ garwolin_vdi,timed_endpoints,16933
 garwolin_vdi,wire_length_um,2.41367e+06
 garwolin_vdi_eco1,bench_cycles_per_pattern,2048
 garwolin_vdi_eco1,bench_result_latency_cycles,12
-garwolin_vdi_eco1,bench_stream_end_ns,2.89022e+06
-garwolin_vdi_eco1,bench_stream_start_ns,1.64135e+06
-garwolin_vdi_eco1,synth_cells,29675
+garwolin_vdi_eco1,bench_stream_end_ns,2.89042e+06
+garwolin_vdi_eco1,bench_stream_start_ns,1.64155e+06
+garwolin_vdi_eco1,cell_area_um2,566412
+garwolin_vdi_eco1,core_area_um2,3.70355e+06
+garwolin_vdi_eco1,die_area_um2,3.91216e+06
+garwolin_vdi_eco1,excepted_endpoints,1363
+garwolin_vdi_eco1,exceptions,14
+garwolin_vdi_eco1,hold_slack_ns,0.025492
+garwolin_vdi_eco1,max_delays_ns,9.5
+garwolin_vdi_eco1,period_ns,9.523
+garwolin_vdi_eco1,power_mw,38.3122
+garwolin_vdi_eco1,setup_slack_ns,1.4586
+garwolin_vdi_eco1,synth_cells,29676
+garwolin_vdi_eco1,timed_endpoints,16997
+garwolin_vdi_eco1,wire_length_um,2.43156e+06
