@@ -680,6 +680,46 @@ target. Two test cases must be rejected for their own fault:
 - ``tests/cases/compare_views_moved_pin.sh`` moves ``pix_data[40]`` by one Metal2 track (0.48 um) in a copy of the new abstract;
 - ``tests/cases/compare_views_lost_arc.sh`` drops one arc of ``pix_data[3]`` from a copy of the slow functional model and raises the constraints of ``pix_data[2]`` by 0.05 ns, which must be listed as moved.
 
+Port timing of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run 39, 761 of the 25,584 figures of the six models moved by more than 1% of
+release 1.1's. Pins, size, pin order and outline are equal, and no port, arc or table
+is missing. The figures that moved by more than 0.05 ns are these, at the slow corner
+of both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - ports and figure
+     - largest change
+     - cause
+   * - ``ahb_haddr[*]``, ``ahb_hsize[*]``, ``ahb_htrans[1]``, ``ahb_hsel``, ``ahb_hready``: setup
+     - +0.671 ns (``ahb_haddr[2]``, 0.349 to 1.020 ns)
+     - the slave's new decode of word 8 (``0x20``), which reaches its state register
+   * - ``ahb_haddr[*]``, ``ahb_hsize[*]``: hold
+     - -0.185 ns (``ahb_haddr[1]``, -0.339 to -0.523 ns)
+     - the same paths, now longer
+   * - ``res_beat[*]``, ``res_valid``: clock to output
+     - +0.222 ns (``res_beat[0]``, 2.556 to 2.778 ns)
+     - the result port's registers also drive ``record_sent``, which the counter reads
+   * - ``ahb_hresp``: clock to output
+     - +0.054 ns
+     - the slave's state register also drives the new decode
+
+Each stays well inside its budget. The AHB inputs arrive 9.0 ns after the clock in a
+20 ns period, and need at most 1.62 ns of setup. In the integration trial the result
+port's worst setup slack at slow fell from 3.384 ns (``res_valid``) to 3.211 ns
+(``res_beat[0]``), against the 4.8 ns output budget. Every other figure moved by less
+than 0.05 ns, most of them by a few picoseconds on small values. The full list is
+``build/result_count/compare/liberty_moved.tsv``.
+
+Release 1.1 breaks one rule of the interface note that release 1.2 keeps: when a core
+reset cuts a record short, ``res_beat``, ``res_pos`` and ``res_data`` take the next
+beat's values in the cycle in which ``res_valid`` falls. A receiver that reads these
+outputs only while ``res_valid`` is high sees no difference.
+
 Tables from a run
 -----------------
 
@@ -709,6 +749,9 @@ What was not run
 ----------------
 
 These notes rest on the following estimates and gaps:
+
+- The figures of release 1.2 come from run 39, ``make signoff`` of commit ce30dfb from a clean clone (SIGNOFF PASS for both configurations, every own check passing on both databases). The generated tables below the section Tables from a run still describe release 1.1 (run 34), whose database run 39 rebuilt byte for byte; ``notes_tables.py`` has no variant for the ECO's database.
+- The integration trial's two damaged cases ran with release 1.1's views only.
 
 - The release database is that of run 34, one ``make signoff`` of the release commit from a clean clone (SIGNOFF PASS, 29 checks, every own check passing). The clock insertion table, the integration trial and the generated tables (section Tables from a run) are from that run. The split of the mapped SPEF names into nets and buffers is from run 13.
 - The power of run 34 (38.20 mW) comes from activity without cell delays, which leaves out glitch power.

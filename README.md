@@ -10,12 +10,16 @@ OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule ho
 
 ![Routed layout of run 34](runs/34_routed.png)
 
-Run 34, routed and after the ECO: the mask macros in the corners, the accumulator macros
-beside their two channels, the logic in the central band, and the pixel and result pins
-at the bottom centre.
+Run 34, release 1.1, routed and after its ECO rounds: the mask macros in the corners,
+the accumulator macros beside their two channels, the logic in the central band, and
+the pixel and result pins at the bottom centre. Release 1.2 keeps every cell and wire of
+it outside the nets that its ECO changed (`runs/result_count.png` shows the added cells
+beside the register block).
 
-The RTL is frozen at commit dc780f0. The outline that 50% utilisation of the first
-synthesis gives is a core of 2,721.6 x 1,360.8 um in a die of 2,797.2 x 1,398.6 um.
+The RTL of release 1.1 is frozen at commit dc780f0. Release 1.2 changes it only by the
+patches in `eco/result_count/`, which `make` applies to a copy. The outline that 50%
+utilisation of the first synthesis gives is a core of 2,721.6 x 1,360.8 um in a die of
+2,797.2 x 1,398.6 um.
 
 The specification is in `doc/plan.rst` (structure, floorplan, clocking, ECO) and
 `doc/interface.rst` (ports, registers, result record). `doc/integration.rst` gives the
@@ -24,72 +28,133 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
-Release 1.1 is signed off, with every target met. Run 34 is `make signoff` of commit
-3b3128e in a clean clone beside the lock, with an empty `build/`: it rebuilt synthesis,
-the flow, the three ECO rounds, sign-off, our own checks, the views and the integration
-trial with no hand step, in 1 h 28 min, and exited with status 0
-(`runs/34_release_1_1.rst`). Its verdict is `SIGNOFF PASS garwolin_vdi: 29 passed`, and
-every own check passes: clock insertion spread and SRAM lead, clock trunks 0, padding 0,
-reserved tracks 0, TopMetal2 0, scan shift, four-state reset, floorplan and scan, views
-and trial. `signoff run --release` on its database, run in the checkout so that the lock
-check applies, gave `SIGNOFF PASS garwolin_vdi: 30 passed` (run 35, in the same record).
+Release 1.2 is signed off, with every target met. Run 39 is `make signoff` of commit
+ce30dfb in a clean clone beside the lock, with an empty `build/`. It rebuilt release 1.1
+and signed it off (`SIGNOFF PASS garwolin_vdi: 29 passed`), with its final DEF and
+netlist byte for byte those of run 34. It then ran the RESULT_COUNT ECO on that database
+in 417 s and signed it off (`SIGNOFF PASS garwolin_vdi_eco1: 30 passed`). Every own
+check passed on both databases, and the views, the integration trial and the comparison
+with release 1.1's views passed. The run took 2 h 5 min and exited with status 0
+(`runs/39_release_1_2.rst`). `signoff run --release` of the ECO's configuration on its
+database, run in the checkout so that the lock check applies, gave
+`SIGNOFF PASS garwolin_vdi_eco1: 31 passed` (run 40, in the same record).
 
-Runs 25 to 33 led there: probes of the tree, placement and repair at global route
-(`runs/25_tree_and_repair_probes.rst`), two clean runs stopped in global route by the
-router (runs 26 and 28) and one by our own report (run 27), run 29, whose sign-off
-failed on two clock root buffers at fanout 16 (`runs/29_make_signoff_fanout.rst`),
-run 30, signed off with the ECO target missed (`runs/30_release_1_1.rst`), and the
-ECO probe of run 33 with the clean run 32 that stopped in placement
-(`runs/33_eco_fanout_probe.rst`).
+Runs 36 to 38 were probes of the ECO on run 34's database
+(`runs/36_result_count_eco_probes.rst`). The figures below are those of release 1.2's
+database in run 39, with release 1.1's in brackets where they differ.
 
 | target | required | measured | state | source |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +1.471 ns over both modes and all corners (+0.803 in run 23) | met | sign-off of run 34 |
-| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 34 |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.026 ns (+0.082 in run 23) | met | sign-off of run 34 |
-| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 34 |
-| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.149 ns at slow (0.192 in run 23) | met | sign-off of run 34 |
-| clock pin slew at typical | 150 ps | met | met | sign-off of run 34 |
-| slew, load and fanout | Liberty limits | met (two clock root buffers at fanout 16 failed run 29; the ECO now copies them) | met | sign-off of run 34 |
-| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload`, sign-off of run 34 |
-| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 34 |
-| size | about 31,000 placed cells; at most 36,845 for release 1.1 | 28,568 logic cells, 35,471 placed cells with tie, hold and ECO cells (36,845 in run 23) | met for 1.1; see the plan's sizing section | sign-off of run 34 |
-| starting utilisation | 50% | 49.6% at synthesis, 53.8% routed | met; outline fixed at RTL freeze | run 03, run 34 |
-| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 34 |
-| static IR drop | 3% per rail | 0.21% (2.54 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 34 |
-| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 34 |
-| power at the workload's activity | at most 40.55 mW for release 1.1 | 38.20 mW, clock network 14.84 mW (40.55 and 16.99 in run 23) | met | sign-off of run 34 |
-| `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.357 ns (1.987 to 2.344 ns; 1.635 ns in run 23); sign-off's `clock_skew_ns` 0.392 (1.781) | met | `checks/clocks`, run 34 |
-| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.028 to 1.065 ns | met | `checks/clocks`, run 34 |
-| ECO cells, three rounds together | at most 100 | 20 + 0 + 0 = 20 (708 in run 23, 203 in run 30) | met | ECO logs, run 34 |
-| hold buffers in the final netlist | fewer than run 23's 1,262 | 292: 130 at the tree stage, 151 at global route, 11 in the ECO | met | final database of run 34 |
-| clock trunks on Metal4 and Metal5 | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
-| one-site padding | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
-| reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 34 |
-| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 34 |
-| scan shift, eight chains within 10% | every chain shifts | 4 x 463 and 4 x 462 flops, all shift | met | `checks/scan_shift`, run 34 |
-| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 34 |
-| hand-off views and integration trial | pass | pass, with shift-mode models | met | `make views`, `make integration`, run 34 |
-| one `make signoff` from a clean checkout | SIGNOFF PASS, own checks pass | SIGNOFF PASS, every own check passes, exit 0, 1 h 28 min | met | run 34 |
+| core clock, setup at slow corner with OCV | 105 MHz (9.523 ns), uncertainty 0.3 ns | worst slack +1.459 ns over both modes and all corners (+1.471) | met | sign-off of run 39 |
+| fabric clock | 50 MHz, uncertainty 0.6 ns | met | met | sign-off of run 39 |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.025 ns (+0.026) | met | sign-off of run 39 |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | sign-off of run 39 |
+| registers on port paths near the mean arrival | 0.5 ns (with macros) | 0.148 ns at slow (0.149) | met | sign-off of run 39 |
+| clock pin slew at typical | 150 ps | met | met | sign-off of run 39 |
+| slew, load and fanout | Liberty limits | met | met | sign-off of run 39 |
+| throughput | one pattern per 2,048 cycles | 2,048 | met | bench `test=workload` of the patched copy, sign-off of run 39 |
+| result latency | at most 14 cycles | 12 | met | every bench run, sign-off of run 39 |
+| RESULT_COUNT | as in the interface note, saturating at 0xFFFF | all 12 bench runs of the patched copy pass on RTL and both netlists, `test=result_count` and `test=result_count_cut` among them; coverage 100% of lines and branches; mutants 27 of 30 and 20 of 20 in control logic; the unit test counts to 0xFFFF and rejects a counter that wraps | met | sign-off of run 39 (bench, gatesim, coverage, mutants), `eco/result_count/unit_test_selftest.sh` in CI |
+| equivalence with the patched RTL | proved | the ECO'd netlist against the resynthesised patched copy, and against its RTL | met | sign-off of run 39 (equiv, rtl) |
+| ECO: cells removed, moved | 0 | 0 removed, 0 moved, 0 resized | met | sign-off of run 39 (frozen, goals) |
+| ECO: cells added | at most 250 | 164 | met | sign-off of run 39 (frozen, goals) |
+| ECO: frozen ports, pins, pin order, outline, placement, clock tree | unchanged, the 16 new flops excepted | unchanged | met | sign-off of run 39 (frozen) |
+| ECO: turnaround, release 1.1's database to GDS | under 45 min at 8 threads | 417 s (7 min) | met | `build/result_count/steps.tsv`, run 39 |
+| size | about 31,000 placed cells | 28,629 logic cells (28,568), 35,635 placed cells (35,471) | met; see the plan's sizing section | sign-off of run 39 |
+| starting utilisation | 50% | 49.6% at synthesis, 53.9% routed (53.8%) | met; outline fixed at RTL freeze | run 03, run 39 |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | met | sign-off of run 39 |
+| static IR drop | 3% per rail | 0.21% (2.54 mV), fed over the 27 TopMetal1 pin stripes of each rail | met | sign-off of run 39 |
+| DRC and LVS | clean | clean (kit decks, no waiver) | met | sign-off of run 39 |
+| power at the workload's activity | at most 38.40 mW for release 1.2 | 38.31 mW, clock network 14.87 mW (38.20 and 14.84) | met | sign-off of run 39 |
+| `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.357 ns (1.987 to 2.345 ns); sign-off's `clock_skew_ns` 0.392 | met | `checks/clocks`, run 39 |
+| SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.029 to 1.066 ns | met | `checks/clocks`, run 39 |
+| clock trunks, one-site padding, reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 39 |
+| nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 39 |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 463, 3 x 462 and chain 6 with 478 flops (3.5% over the shortest), all shift; each of the 3,716 scan flops is in a chain | met | `checks/scan_shift`, run 39 |
+| four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 39 |
+| hand-off views and integration trial | pass, with no change to the chip's pins | pass | met | `make views-eco`, `make integration-eco`, run 39 |
+| LEF pins and size, `pin_order`, outline | equal to release 1.1's | equal | met | `make compare-views`, run 39 |
+| port timing in the Liberty models | within 1% of release 1.1's, or explained | 761 of about 25,600 figures moved by more than 1%; the AHB input setup and the result port's clock-to-output moved most, explained in *Garwolin-VDI integration notes*, section Release 1.2 | met by the notes | `make compare-views`, run 39 |
+| one `make signoff` from a clean checkout | SIGNOFF PASS for both configurations, own checks pass | both pass, every own check passes, exit 0, 2 h 5 min | met | run 39 |
 
-The ECO target is met. Its rounds changed 20, 0 and 0 cells in run 34 (203 in run 30,
-708 in run 23): 2 clock fanout copies, 3 macro pin buffers, 3 repair buffers and 11 hold
-buffers, with 1 clock driver sized up. The flow repairs at global route and buffers the
-SRAM pins at placement. The ECO counts fanout as sign-off does, without antenna
-diodes, buffers only macro pins that break a limit, and applies its repair margins only
-to the nets that a round changes, whose routes it estimates (`runs/33_eco_fanout_probe.rst`).
+No target is open. Weaknesses that remain:
 
-No target is open. Weaknesses that remain: global route is marginal here. The first
-global route stopped with GRT-0183 on a trunk with the wide rule in a probe of run 25
-and in run 28 (runs 29, 30 and 34 routed on the first attempt), and the route target then runs it again with that trunk at the default
-rule; the channel mouths and the trunks' rule are the cause, and were not changed. Rounds
-2 and 3 of the ECO extract and route again even when they change nothing (8 minutes each
-in run 34).
+- Global route of release 1.1 is marginal. It stopped with GRT-0183 on a trunk with the
+  wide rule in a probe of run 25 and in run 28, and the route target then runs it again
+  with that trunk at the default rule (runs 29, 30, 34 and 39 routed on the first
+  attempt).
+- Rounds 2 and 3 of release 1.1's ECO extract and route again even when they change
+  nothing (about 7 minutes each in run 39).
+- In release 1.2 one new mutant survives the bench: `record_sent` at beat 1 instead of
+  beat 3 (mutant 13 of run 39), which moves the count two cycles earlier.
+- The ECO session repairs the nets that it changed on estimated parasitics, with wire
+  load models where a net is new, so its hold repair judged the new scan links without
+  their wires. Sign-off's hold slack after the ECO is +0.025 ns, as before it.
 
 Our own checks ran inside `make signoff`, each also on a damaged input that it must
 reject. The Liberty views and the SPEF of each corner take sign-off's extraction of that
 corner, written again in the database's names (*Garwolin-VDI integration notes*, section
-Views). The records are in `runs/`, the sign-off figures of run 34 in `runs/signoff.csv`.
+Views). The records are in `runs/`, and the sign-off figures of run 39, both
+configurations, in `runs/signoff.csv`.
+
+## The ECO of release 1.2
+
+The ECO adds 164 cells to release 1.1's 35,471 and changes the wires of 332 nets
+(sign-off's `nets_rerouted`). No cell of release 1.1 is removed, moved or resized.
+
+| cells added | count |
+|---|---|
+| `sg13g2_sdfrbpq_1`, the 16 bits of `result_count_q`, on 7 existing ungated `core_clk` leaves | 16 |
+| `sg13g2_tiehi`, one for each new flop's reset pin | 16 |
+| delta logic: counter, answer and write splices, slave decode, `record_sent` and the result port's gate | 120 |
+| repair buffers (9 for fanout, 3 on long wires) | 12 |
+| hold buffers | 0 |
+| together | 164 |
+
+| figure | release 1.1 (run 39) | release 1.2 (run 39) |
+|---|---|---|
+| power at the workload's activity | 38.20 mW | 38.31 mW (+0.29%) |
+| clock network power | 14.84 mW | 14.87 mW |
+| worst setup, func | +1.472 ns at slow, `pix_sop` to `u_mask_store/u_mask2/enable_q` | +1.459 ns at slow, the same path |
+| worst hold, func | +0.025 ns at fast, `u_accumulator/gen_capture[1].capture_q[39]` to `u_accumulator/u_acc1/address_q[5]` | the same |
+| worst setup, shift | +1.860 ns at slow, `core_rst_n` to `u_mask_store/gen_weight[2].weight_q[11]` | +2.107 ns at slow, `core_rst_n` to `u_mask_store/gen_weight[1].weight_q[13]` |
+| worst hold, shift | +0.025 ns at fast, as in func | the same |
+
+The worst paths are read from sign-off's timing reports of both configurations by
+`eco/result_count/worst_paths.py` (`build/result_count/worst_paths.md`). Power is
+sign-off's at the workload run's activity, without cell delays.
+
+The patched copy's bench found a fault of release 1.1 (design review row T15): a core
+reset that cuts a record short let `res_beat`, `res_pos` and `res_data` take the next
+beat while `res_valid` fell. Release 1.2 keeps the last beat, with one AND gate in
+front of the result port's clock gate.
+
+## Release 1.2
+
+Release 1.2 is commit ce30dfb (tag `v1.2`), release 1.1 with the RESULT_COUNT register
+at `0x20` added by a functional ECO on its routed database. Release 1.1 (below) stays
+buildable from its commit, and `make signoff` of 1.2 rebuilds it first.
+
+- It rests on run 39: `make signoff` of ce30dfb from a clean clone, 2 h 5 min, exit
+  status 0, with `SIGNOFF PASS garwolin_vdi: 29 passed` for release 1.1 and
+  `SIGNOFF PASS garwolin_vdi_eco1: 30 passed` for the ECO, and every own check passing
+  on both databases.
+- `signoff run --release` of `signoff/garwolin_vdi_eco1.toml` on run 39's database, run
+  in the checkout (run 40).
+- The RTL, model, bench and case changes are patches in `eco/result_count/` that
+  `make eco-design` applies to a copy. Release 1.1's files under `rtl/`, `flow/`, `tb/`,
+  `model/` and `tests/cases/` and its sign-off configuration are unchanged.
+- The ECO session (`eco/result_count/eco.tcl`) adds the mapped delta logic and 16 named
+  scan flops beside release 1.1's netlist, splices it at the `host_rdata` and slave
+  state D pins, at the register block's readers of `access_write` and at the result
+  port's clock gate, hangs the flops on ungated leaves with room, puts them into chain
+  6, and repairs only the nets that it changed. Its sign-off configuration holds the
+  same locked limits and a `[frozen]` table on release 1.1's final database.
+- The hand-off views are written from the ECO's database (`make views-eco`). The chip
+  keeps its pins, outline, rules and SDC and replaces the views (*Garwolin-VDI
+  integration notes*, section Release 1.2).
+- A core reset that cuts a record short no longer moves `res_beat`, `res_pos` and
+  `res_data` while `res_valid` falls, as release 1.1 did against the interface note.
 
 ## Release 1.1
 
