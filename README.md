@@ -208,14 +208,16 @@ followed in later commits without a change to the design, the flow or the checks
 make ci
 ```
 
-`make ci` runs `signoff` on the lock, the design, the testbench, coverage and mutants, the
-flow through placement (which fails on an unconstrained endpoint, a constraint that matches
-nothing, an illegal macro or an unconnected supply), the floorplan and scan target check
-with its damaged-floorplan counterpart, `signoff run --early` on the placed database,
-the padding and reserved-track measurements, the four-state reset check, the scan
-shift simulation and the ECO's Liberty copy, each of our own checks also on a damaged
-input that it must reject. CI calls it from `.ci/run`; it took 9 minutes (525 s, 9 passed)
-in a clean clone of commit d855ed6 with an empty HOME.
+`make ci` runs `signoff` on the lock, the design, the testbench, coverage and mutants of
+release 1.1 and of release 1.2's patched copy, the RESULT_COUNT unit test with its
+wrapping counter, the flow through placement (which fails on an unconstrained endpoint,
+a constraint that matches nothing, an illegal macro or an unconnected supply), the
+floorplan and scan target check with its damaged-floorplan counterpart,
+`signoff run --early` on the placed database, the padding and reserved-track
+measurements, the four-state reset check, the scan shift simulation and the ECO's
+Liberty copy, each of our own checks also on a damaged input that it must reject. CI
+calls it from `.ci/run`; it took 14 minutes (857 s, 12 passed) in a clean clone of
+commit 5ab34f2 with an empty HOME, on a machine that was running other jobs.
 
 ## Tools
 
