@@ -177,3 +177,21 @@ Stage times
 Run 40
 ------
 
+``signoff run signoff/garwolin_vdi_eco1.toml --release`` on run 39's database, in
+the checkout with ``runs/signoff.csv`` from run 39's ``--record``:
+
+::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS garwolin_vdi_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing is pending, and the repository has no ``signoff/pending``.
+
+Not run
+-------
+
+- No ``--release`` run of release 1.1's configuration on run 39 (run 35 did so on
+  run 34's database, which run 39 rebuilt byte for byte).
+- Mutant 13 survives. A check that tells a count at beat 3 from one at beat 1 needs
+  the core cycle in which a register read is taken, and the cycle in which BUSY
+  clears, neither of which the interface note fixes. The bench does not rely on them.

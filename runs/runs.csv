@@ -40,3 +40,4 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 37,36_result_count_eco_probes.rst,RESULT_COUNT ECO of 3298eae on run 34's database,1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,30 passed; record failed (no --record); views-eco failed on delta names with '/'
 38,36_result_count_eco_probes.rst,RESULT_COUNT ECO of 88ac4cc on run 34's database,,,,,,,35635,53.9,2721.6x1360.8,views and trial pass; own checks pass with ce30dfb's damaged inputs; sign-off not run
 39,39_release_1_2.rst,make signoff of ce30dfb from a clean clone (release 1.2: release 1.1 rebuilt and the RESULT_COUNT ECO),1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,SIGNOFF PASS garwolin_vdi: 29 passed; SIGNOFF PASS garwolin_vdi_eco1: 30 passed; every own check passes on both databases; ECO 164 cells in 417 s; power 38.31 mW; exit 0; 2 h 5 min
+40,39_release_1_2.rst,signoff run --release of garwolin_vdi_eco1 on the database of run 39 in the checkout,1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,SIGNOFF PASS garwolin_vdi_eco1: 31 passed (release; lock applied; no pending row)

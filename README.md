@@ -37,7 +37,8 @@ check passed on both databases, and the views, the integration trial and the com
 with release 1.1's views passed. The run took 2 h 5 min and exited with status 0
 (`runs/39_release_1_2.rst`). `signoff run --release` of the ECO's configuration on its
 database, run in the checkout so that the lock check applies, gave
-`SIGNOFF PASS garwolin_vdi_eco1: 31 passed` (run 40, in the same record).
+`SIGNOFF PASS garwolin_vdi_eco1: 31 passed` (run 40, in the same record), with lock,
+goals and record applied and nothing pending.
 
 Runs 36 to 38 were probes of the ECO on run 34's database
 (`runs/36_result_count_eco_probes.rst`). The figures below are those of release 1.2's
@@ -86,7 +87,9 @@ No target is open. Weaknesses that remain:
 - Rounds 2 and 3 of release 1.1's ECO extract and route again even when they change
   nothing (about 7 minutes each in run 39).
 - In release 1.2 one new mutant survives the bench: `record_sent` at beat 1 instead of
-  beat 3 (mutant 13 of run 39), which moves the count two cycles earlier.
+  beat 3 (mutant 13 of run 39), which moves the count two cycles earlier. Telling them
+  apart from the pins needs the core cycle in which a register read is taken and the
+  cycle in which BUSY clears, which the interface note does not fix.
 - The ECO session repairs the nets that it changed on estimated parasitics, with wire
   load models where a net is new, so its hold repair judged the new scan links without
   their wires. Sign-off's hold slack after the ECO is +0.025 ns, as before it.
@@ -140,7 +143,7 @@ buildable from its commit, and `make signoff` of 1.2 rebuilds it first.
   `SIGNOFF PASS garwolin_vdi_eco1: 30 passed` for the ECO, and every own check passing
   on both databases.
 - `signoff run --release` of `signoff/garwolin_vdi_eco1.toml` on run 39's database, run
-  in the checkout (run 40).
+  in the checkout: `SIGNOFF PASS garwolin_vdi_eco1: 31 passed` (run 40).
 - The RTL, model, bench and case changes are patches in `eco/result_count/` that
   `make eco-design` applies to a copy. Release 1.1's files under `rtl/`, `flow/`, `tb/`,
   `model/` and `tests/cases/` and its sign-off configuration are unchanged.
