@@ -219,8 +219,8 @@ floorplan and scan target check with its damaged-floorplan counterpart,
 `signoff run --early` on the placed database, the padding and reserved-track
 measurements, the four-state reset check, the scan shift simulation and the ECO's
 Liberty copy, each of our own checks also on a damaged input that it must reject. CI
-calls it from `.ci/run`; it took 14 minutes (857 s, 12 passed) in a clean clone of
-commit 5ab34f2 with an empty HOME, on a machine that was running other jobs.
+calls it from `.ci/run`; it took 17 minutes (1,017 s, 12 passed) in a clean clone of
+commit 16367d8 with an empty HOME.
 
 ## Tools
 
