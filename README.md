@@ -12,9 +12,10 @@ OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule ho
 
 Run 34, release 1.1, routed and after its ECO rounds: the mask macros in the corners,
 the accumulator macros beside their two channels, the logic in the central band, and
-the pixel and result pins at the bottom centre. Release 1.2 keeps every cell and wire of
-it outside the nets that its ECO changed (`runs/result_count.png` shows the added cells
-beside the register block).
+the pixel and result pins at the bottom centre. Release 1.2 keeps every cell of it in
+place, fill aside, and the wires of every net that its ECO did not change
+(`runs/result_count.png`, from run 38, whose DEF run 39 gave byte for byte, shows the
+added cells beside the register block).
 
 The RTL of release 1.1 is frozen at commit dc780f0. Release 1.2 changes it only by the
 patches in `eco/result_count/`, which `make` applies to a copy. The outline that 50%
