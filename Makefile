@@ -294,3 +294,62 @@ clean:
 # LANDING CHECKS
 ci:
 	checks/ci.sh
+
+# RELEASE 2.0: THE 125 MHZ SPEED GRADE OF RELEASE 1.2
+# A new implementation of the patched copy, from synthesis to GDS, with its own
+# constraints (grade125/). It runs at 7 threads, so that it can run beside
+# release 1.1's flow at 8.
+GRADE_DESIGN  = build/grade125/design
+GRADE_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=grade125/config.mk \
+                WORK_HOME=$(WORK_HOME) FLOW_VARIANT=grade125
+GRADE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/grade125
+GRADE_ECO     = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/grade125_eco
+GRADE_ODB     = $(GRADE_ECO)/6_final.odb
+GRADE_OUT     = build/grade125
+GRADE_SDC     = grade125/constraints
+
+.PHONY: grade-design grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-eco \
+        signoff-grade signoff-grade-checks own-checks-grade views-grade integration-grade compare-views-grade \
+        grade-check-place picture-grade
+
+grade-design:
+	grade125/copy.sh $(GRADE_DESIGN)
+
+grade-synth: grade-design
+	$(GRADE_FLOW) synth
+
+grade-floorplan: grade-synth
+	$(GRADE_FLOW) floorplan
+	$(MAKE) --no-print-directory grade-check-place CHECK_ODB=$(GRADE_RESULTS)/2_floorplan.odb
+
+grade-place: grade-floorplan
+	$(GRADE_FLOW) place
+	$(MAKE) --no-print-directory grade-check-place CHECK_ODB=$(GRADE_RESULTS)/3_place.odb
+
+grade-cts: grade-place
+	$(GRADE_FLOW) cts
+
+# Global route runs once: the grade's tree keeps its nets off the macros, and a
+# stop fails the target.
+grade-route: grade-cts
+	$(GRADE_FLOW) $(GRADE_RESULTS)/5_1_grt.odb
+	ECO_ROUTE_STEP=first $(GRADE_FLOW) run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=5_1_trunks
+	$(GRADE_FLOW) route
+
+grade-gds: grade-route
+	$(GRADE_FLOW) finish
+
+GRADE_ROUND = WORK_HOME=$(WORK_HOME) VDI_DESIGN_CONFIG=grade125/config.mk VDI_SIGNOFF_CONFIG=signoff/garwolin_vdi_125.toml \
+              VDI_FLOW_VARIANT=grade125 VDI_ECO_SKIP_IDLE=1 flow/eco/round.sh
+grade-eco: grade-gds
+	$(GRADE_ROUND) $(GRADE_RESULTS) grade125_eco1
+	$(GRADE_ROUND) $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/grade125_eco1 grade125_eco2
+	$(GRADE_ROUND) $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/grade125_eco2 grade125_eco
+
+grade-check-place:
+	@for mode in $(MODES); do \
+	  VDI_CHECK_ODB=$(CHECK_ODB) VDI_CHECK_SDC=$(GRADE_SDC)/$$mode.sdc VDI_CHECK_LIBS="$(CHECK_LIBS)" \
+	    $(OPENROAD) scripts/check_layout.tcl > $(WORK_HOME)/check_grade125_$$mode.log 2>&1; \
+	  status=$$?; tail -n 25 $(WORK_HOME)/check_grade125_$$mode.log; \
+	  if [ $$status -ne 0 ]; then echo "check failed in mode $$mode"; exit 1; fi; \
+	done

@@ -163,3 +163,165 @@ proc clock_sinks::pull_across {} {
     }
     puts "clock sinks: $moved_buffers leaf buffers and $moved_registers registers moved across a macro"
 }
+
+# TREE NETS ACROSS A MACRO
+# The tree builder clusters by distance alone, so some upper-level nets join a
+# buffer in an accumulator channel to buffers beyond the next macro. The
+# global router prices such a trunk straight over the macro, where no vertical
+# track exists, and spends its congestion iterations on it with the wide rule
+# (GRT-0183 in runs 25 and 28). Each such buffer moves to its loads when they
+# all lie in one opening, or else to the column's inner edge, from where every
+# load and its own driver can be reached round the macros.
+namespace eval clock_sinks {
+    variable edge_margin 15.0   ;# um beyond the macro column for a moved buffer
+}
+
+proc clock_sinks::blocks_segment {x1 y1 x2 y2 boxes} {
+    set low_x [expr {min($x1, $x2)}]
+    set high_x [expr {max($x1, $x2)}]
+    set low_y [expr {min($y1, $y2)}]
+    set high_y [expr {max($y1, $y2)}]
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$low_x < $right && $high_x > $left && $low_y < $top && $high_y > $bottom} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A wire needs to cross a macro when both L-shaped routes between the points
+# run through one.
+proc clock_sinks::crosses {from to boxes} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set first [expr {[blocks_segment $x1 $y1 $x2 $y1 $boxes] || [blocks_segment $x2 $y1 $x2 $y2 $boxes]}]
+    set second [expr {[blocks_segment $x1 $y1 $x1 $y2 $boxes] || [blocks_segment $x1 $y2 $x2 $y2 $boxes]}]
+    return [expr {$first && $second}]
+}
+
+proc clock_sinks::tree_nets {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set input [$inst findITerm A]
+        set output [$inst findITerm X]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        lappend found [list $inst [$input getNet] [$output getNet]]
+    }
+    return $found
+}
+
+proc clock_sinks::net_points {net skip} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $skip} {
+            lappend points [centre [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+
+proc clock_sinks::count_across {boxes} {
+    set count 0
+    foreach entry [tree_nets] {
+        lassign $entry inst input output
+        set here [centre $inst]
+        foreach point [net_points $output $inst] {
+            if {[crosses $here $point $boxes]} {
+                incr count
+                break
+            }
+        }
+    }
+    return $count
+}
+
+proc clock_sinks::pull_trunks {} {
+    variable edge_margin
+    source flow/eco/clock_leaves.tcl
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes [clock_leaves::macro_boxes]
+    set core [$block getCoreArea]
+    set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set before [count_across $boxes]
+    set moved 0
+    for {set pass 0} {$pass < 6} {incr pass} {
+        set changed 0
+        foreach entry [tree_nets] {
+            lassign $entry inst input output
+            set here [centre $inst]
+            set loads [net_points $output $inst]
+            set far {}
+            foreach point $loads {
+                if {[crosses $here $point $boxes]} {
+                    lappend far $point
+                }
+            }
+            if {![llength $far]} {
+                continue
+            }
+
+            # CANDIDATE PLACES
+            # The mean of the loads first, then the column's inner edge at the
+            # mean height of the loads.
+            set sum_x 0
+            set sum_y 0
+            foreach point $loads {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            set mean [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+            set column_edge ""
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {[lindex $here 0] > $left && [lindex $here 0] < $right} {
+                    set column_edge [expr {$right < $middle ? $right + round($edge_margin * $dbu) : $left - round($edge_margin * $dbu)}]
+                }
+            }
+            set candidates [list $mean]
+            if {$column_edge ne ""} {
+                lappend candidates [list $column_edge [lindex $mean 1]]
+            }
+            set parents [net_points $input $inst]
+            set target ""
+            foreach candidate $candidates {
+                set clear 1
+                foreach point [concat $loads $parents] {
+                    if {[crosses $candidate $point $boxes]} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {$clear && ![blocks_segment [lindex $candidate 0] [lindex $candidate 1] [lindex $candidate 0] [lindex $candidate 1] $boxes]} {
+                    set target $candidate
+                    break
+                }
+            }
+            if {$target eq ""} {
+                continue
+            }
+            lassign $target x y
+            set master [$inst getMaster]
+            $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            incr moved
+            incr changed
+            puts [format "clock sinks: %s moved %.0f um, %d of its %d loads were across a macro" [$inst getName] \
+                [expr {double(abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])) / $dbu}] [llength $far] [llength $loads]]
+        }
+        if {!$changed} {
+            break
+        }
+    }
+    puts "clock sinks: tree nets across a macro, $before before and [count_across $boxes] after, $moved moves"
+}

@@ -1,0 +1,24 @@
+# The 125 MHz speed grade: release 1.x's flow settings (flow/config.mk) on the
+# grade's design (grade125/copy.sh), with its own constraints, period and
+# floorplan parameters. make runs it with FLOW_VARIANT=grade125.
+include flow/config.mk
+
+# Two runs side by side, release 1.1's at 8 threads and the grade's at 7,
+# keep to the 15 cores.
+export NUM_CORES = 7
+
+# SOURCES
+GRADE_DESIGN ?= build/grade125/design
+export VERILOG_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)/design.json'))['files']))")
+export SDC_FILE      = grade125/constraints/func.sdc
+export VDI_SDC_FILE  = $(SDC_FILE)
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 8000
+
+# SCAN
+export VDI_SCAN_CHAINS = build/grade125/scan/chains.tsv
+
+# CLOCK TREE
+# Tree buffers whose loads lie across a macro move round it (flow/hooks/clock_sinks.tcl).
+export VDI_TREE_AROUND_MACROS = 1
