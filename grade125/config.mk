@@ -19,6 +19,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 # SCAN
 export VDI_SCAN_CHAINS = build/grade125/scan/chains.tsv
 
-# CLOCK TREE
-# Tree buffers whose loads lie across a macro move round it (flow/hooks/clock_sinks.tcl).
-export VDI_TREE_AROUND_MACROS = 1
+# GLOBAL ROUTE
+# Trunks whose driver and a load lie on opposite sides of a macro take the
+# default rule (flow/hooks/trunks_across.tcl).
+export VDI_TRUNKS_ACROSS_PLAIN = 1

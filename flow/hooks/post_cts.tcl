@@ -13,9 +13,6 @@ sram_clock::attach
 source flow/hooks/clock_sinks.tcl
 clock_sinks::split
 clock_sinks::pull_across
-if {[info exists ::env(VDI_TREE_AROUND_MACROS)] && $::env(VDI_TREE_AROUND_MACROS)} {
-    clock_sinks::pull_trunks
-}
 estimate_parasitics -placement
 
 # SHIFT PATHS

@@ -3,7 +3,11 @@ source flow/hooks/route_layers.tcl
 
 # CLOCK TRUNKS
 source rules/clock_trunks.tcl
-clock_trunks::apply
+set trunks [clock_trunks::apply]
+if {[info exists ::env(VDI_TRUNKS_ACROSS_PLAIN)] && $::env(VDI_TRUNKS_ACROSS_PLAIN)} {
+    source flow/hooks/trunks_across.tcl
+    trunks_across::plain $trunks
+}
 
 # INCREMENTAL ROUTES OF REPAIR
 # After repair at this stage moved cells, the incremental route stopped on a
