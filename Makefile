@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: eco-design eco-synth eco-delta eco-result-count eco-result-count-steps signoff-eco signoff-eco-checks synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: signoff-release-1 eco-design eco-synth eco-delta eco-result-count eco-result-count-steps signoff-eco signoff-eco-checks synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
         integration own-checks-eco views-eco integration-eco compare-views
 
@@ -63,10 +63,22 @@ eco2: eco1
 eco: eco2
 	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
-# The sign-off command first, then the measurements that it leaves to us, for
-# release 1.1 and then for the ECO of release 1.2. Every step runs, and the
+# The grade builds beside release 1.1 (7 and 8 threads), and its sign-off
+# follows once release 1.2's ECO is built, since its frozen footprint and view
+# comparison read release 1.2's database and views. Every step runs, and the
 # target fails if any of them failed.
-signoff: eco
+signoff:
+	mkdir -p $(GRADE_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory grade-eco >$(GRADE_OUT)/build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-release-1 || status=1; \
+	wait $$grade || { status=1; echo "the grade's build failed, see $(GRADE_OUT)/build.log"; }; \
+	$(MAKE) --no-print-directory signoff-grade-checks || status=1; \
+	exit $$status
+
+# The sign-off command first, then the measurements that it leaves to us, for
+# release 1.1 and then for the ECO of release 1.2.
+signoff-release-1: eco
 	status=0; \
 	signoff run signoff/garwolin_vdi.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -310,7 +322,7 @@ GRADE_SDC     = grade125/constraints
 
 .PHONY: grade-design grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-eco \
         signoff-grade signoff-grade-checks own-checks-grade views-grade integration-grade compare-views-grade \
-        grade-check-place picture-grade
+        grade-check-place picture-grade grade-bench-periods
 
 grade-design:
 	grade125/copy.sh $(GRADE_DESIGN)
@@ -353,3 +365,70 @@ grade-check-place:
 	  status=$$?; tail -n 25 $(WORK_HOME)/check_grade125_$$mode.log; \
 	  if [ $$status -ne 0 ]; then echo "check failed in mode $$mode"; exit 1; fi; \
 	done
+
+# Sign-off of the grade's configuration, then the own checks, views, trial and
+# view comparison on the grade's database. Release 1.2's views must exist for
+# the comparison, and its final database for the frozen footprint.
+GRADE_SPEF   = build/signoff/garwolin_vdi_125/parasitics
+GRADE_CHAINS = $(GRADE_OUT)/scan/chains.tsv
+GRADE_VIEWS  = $(GRADE_OUT)/views
+
+signoff-grade: grade-eco
+	$(MAKE) --no-print-directory signoff-grade-checks
+
+signoff-grade-checks:
+	status=0; \
+	signoff run signoff/garwolin_vdi_125.toml -j 7 --record || status=1; \
+	$(MAKE) --no-print-directory own-checks-grade || status=1; \
+	$(MAKE) --no-print-directory views-grade || status=1; \
+	$(MAKE) --no-print-directory integration-grade || status=1; \
+	$(MAKE) --no-print-directory compare-views-grade || status=1; \
+	$(MAKE) --no-print-directory grade-bench-periods || status=1; \
+	exit $$status
+
+# The locked bench's test=result_count cannot run at exactly 8.0 ns (see the
+# README). It runs at 7.98 and 8.02 ns on the grade's RTL, and must reject a
+# counter that a write does not clear.
+grade-bench-periods:
+	status=0; \
+	grade125/bench_periods.sh $(GRADE_OUT)/bench_periods || status=1; \
+	if grade125/bench_periods.sh $(GRADE_OUT)/bench_periods_damaged tests/cases/result_count_no_clear.patch; then \
+	  echo "BENCH PERIODS FAIL: the RTL whose counter a write does not clear passed"; status=1; fi; \
+	exit $$status
+
+own-checks-grade:
+	status=0; \
+	VDI_RESULTS=$(GRADE_ECO) OWN_CHECKS_OUT=$(GRADE_OUT)/checks/own CLOCKS_OUT=$(GRADE_OUT)/checks/clocks \
+	  CLOCK_SDC_DIR=$(GRADE_SDC) checks/run_own_checks.sh || status=1; \
+	SCAN_SHIFT_OUT=$(GRADE_OUT)/scan/shift checks/scan_shift/run.sh $(GRADE_ODB) || status=1; \
+	openroad -python -exit checks/scan_shift/coverage.py -- $(GRADE_ODB) \
+	  $(GRADE_OUT)/scan/shift/traced_chains.tsv --reference $(GRADE_CHAINS) || status=1; \
+	checks/reset_xprop/run.sh $(GRADE_ECO)/6_final.v $(GRADE_OUT)/checks/reset_xprop_final || status=1; \
+	XPROP_DESIGN_JSON=$(GRADE_DESIGN)/design.json XPROP_SELFTEST_OUT=$(GRADE_OUT)/checks/reset_xprop_selftest \
+	  XPROP_DAMAGE_PATCH=tests/cases/reset_xprop_no_reset_result_count.patch checks/reset_xprop/selftest.sh || status=1; \
+	openroad -python -exit checks/floorplan_check.py -- $(GRADE_ODB) --config grade125/config.mk || status=1; \
+	exit $$status
+
+views-grade:
+	VIEWS_OUT=$(GRADE_VIEWS) VIEWS_SIGNOFF_SPEF=$(GRADE_SPEF) VIEWS_SCAN_CHAINS=$(GRADE_CHAINS) \
+	  VIEWS_SDC_DIR=$(GRADE_SDC) scripts/handoff/views.sh $(GRADE_ODB)
+	VIEWS_OUT=$(GRADE_VIEWS) tests/cases/views_wrong_corner.sh
+	VIEWS_OUT=$(GRADE_VIEWS) tests/cases/views_missing_scan_arcs.sh
+	VIEWS_OUT=$(GRADE_VIEWS) tests/cases/views_kept_obstructions.sh
+	VIEWS_OUT=$(GRADE_VIEWS) tests/cases/views_unmapped_name.sh
+	VIEWS_OUT=$(GRADE_VIEWS) tests/cases/views_wide_straps.sh
+
+integration-grade:
+	INTEGRATION_PERIOD=8.0 scripts/handoff/integration_trial.sh $(GRADE_VIEWS) $(GRADE_OUT)/integration/trial
+
+# Pins, size, pin order and outline must equal release 1.2's.
+compare-views-grade:
+	status=0; \
+	scripts/handoff/compare_views.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare || status=1; \
+	tests/cases/compare_views_moved_pin.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare/cases/moved_pin || status=1; \
+	tests/cases/compare_views_lost_arc.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare/cases/lost_arc || status=1; \
+	exit $$status
+
+picture-grade:
+	QT_QPA_PLATFORM=offscreen VDI_PICTURE_ODB=$(GRADE_ODB) VDI_PICTURE_PNG=runs/grade125.png \
+	  VDI_PICTURE_ROUTED=1 $(OPENROAD) scripts/layout_picture.tcl

@@ -44,6 +44,35 @@ eco/result_count/unit_test_selftest.sh >"$out/result_count_unit.log" 2>&1
 record "RESULT_COUNT unit test and its wrapping counter" $?
 grep "unit_selftest\|summary" "$out/result_count_unit.log"
 
+# RELEASE 2.0: THE 125 MHZ GRADE
+# Lock and design checks of the grade's configuration, then its constraints
+# on the synthesized netlist. Bench, coverage and mutants of the grade are left
+# to make signoff (see the README).
+make grade-design >"$out/grade_design.log" 2>&1
+record "the 125 MHz grade's design (make grade-design)" $?
+tail -n 2 "$out/grade_design.log"
+
+signoff run signoff/garwolin_vdi_125.toml -j 8 --only lock,design --out "$out/grade_function" \
+    >"$out/grade_function.log" 2>&1
+record "signoff lock and design of the 125 MHz grade" $?
+tail -n 6 "$out/grade_function.log"
+
+# The locked bench's test=result_count cannot run at exactly 8.0 ns; at 7.98
+# and 8.02 ns it must pass on the grade's RTL and fail on a damaged copy.
+make grade-bench-periods >"$out/grade_bench_periods.log" 2>&1
+record "result_count at 7.98 and 8.02 ns on the grade's RTL, and its damaged copy" $?
+grep "^result_count\|^BENCH PERIODS" "$out/grade_bench_periods.log"
+
+make grade-synth >"$out/grade_synth.log" 2>&1
+status=$?
+record "synthesis of the 125 MHz grade" $status
+if [ $status -eq 0 ]; then
+    signoff run signoff/garwolin_vdi_125.toml --early build/flow/results/ihp-sg13g2/garwolin_vdi/grade125/1_2_yosys.v \
+        --out "$out/grade_early" >"$out/grade_early.log" 2>&1
+    record "signoff early on the 125 MHz grade's synthesized netlist" $?
+    tail -n 12 "$out/grade_early.log"
+fi
+
 # FOUR-STATE RESET
 checks/reset_xprop/selftest.sh >"$out/reset_xprop.log" 2>&1
 record "four-state reset check and its damaged copy" $?

@@ -54,6 +54,10 @@ def read_config(path):
     pattern = re.compile(r"^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$")
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^\s*include\s+(\S+)\s*$", line)
+            if included:
+                settings.update(read_config(included.group(1)))
+                continue
             match = pattern.match(line)
             if match:
                 settings[match.group(1)] = match.group(2)

@@ -106,7 +106,7 @@ else
     [ -n "$clock_spef" ] && good_spef=$clock_spef
     [ -f "$good_spef" ] || good_spef=
     run_openroad_python tests/cases/clk_damage.py -- "$clock_db" "$out/clk_damaged.odb" \
-        flow/constraints/func.sdc "$out/clk_planted_func.sdc" "$out/clk_late_leaf.odb" $good_spef \
+        "${CLOCK_SDC_DIR:-flow/constraints}/func.sdc" "$out/clk_planted_func.sdc" "$out/clk_late_leaf.odb" $good_spef \
         >"$out/clk_damage.log" 2>&1
     grep "^planted" "$out/clk_damage.log"
     CLOCK_DB=$clock_db CLOCK_CORNER=slow CLOCK_MODE=func CLOCK_SDC=$out/clk_planted_func.sdc \

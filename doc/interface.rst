@@ -2,7 +2,7 @@ Garwolin-VDI interface
 ======================
 
 Garwolin-VDI has two clock domains. The pixel and result ports run on ``core_clk``
-(105 MHz). The AHB-Lite slave runs on ``ahb_hclk`` (50 MHz), which is asynchronous to
+(105 MHz, or 125 MHz in the speed grade of release 2.0). The AHB-Lite slave runs on ``ahb_hclk`` (50 MHz), which is asynchronous to
 ``core_clk``. This note gives what is seen at the ports and registers, and is meant to
 be complete enough to verify the block from.
 
@@ -20,7 +20,7 @@ Ports
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 105 MHz. Must run while ``core_rst_n`` is low.
+     - Core clock, 105 MHz, or 125 MHz in the speed grade. Must run while ``core_rst_n`` is low.
    * - ``core_rst_n``
      - in
      - 1
@@ -449,3 +449,39 @@ Because every gated register loads in every cycle, a pattern streamed with ``tes
 high also sums whatever its idle cycles carry, and its record is not defined. The mask
 and intensity paths still load in the same cycles, so when mask ``m`` has the same
 weight ``w_m`` at every pixel, its sum is ``w_m`` times ``I``.
+
+Speed grades
+------------
+
+Releases 1.1 and 1.2 run ``core_clk`` at 105 MHz. Release 2.0 is the same function at
+125 MHz, in the same outline and with the same pins. Ports, registers, the address map
+and every figure given in cycles are the same in both grades. The figures in
+nanoseconds that follow from the core clock are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 105 MHz (releases 1.1 and 1.2)
+     - 125 MHz (release 2.0)
+   * - ``core_clk`` period
+     - 9.523 ns
+     - 8.0 ns
+   * - throughput at 2,048 cycles a pattern
+     - about 51,000 patterns/s
+     - about 61,000 patterns/s
+   * - result latency, 12 cycles (limit 14)
+     - 114 ns
+     - 96 ns
+   * - core reset as seen by the slave, then withdrawn (4 ``ahb_hclk`` + 2 ``core_clk``)
+     - 99 ns, 11 cycles
+     - 96 ns, 12 cycles
+   * - minimum core reset, 32 cycles
+     - 305 ns
+     - 256 ns
+   * - longest core access and its synchroniser (8 ``core_clk``), covered by 4 ``ahb_hclk``
+     - 76 ns
+     - 64 ns
+
+The need for the core reset rises from 13 to 14 cycles at 125 MHz and stays well inside
+32. ``ahb_hclk`` stays at 50 MHz in both grades.

@@ -436,3 +436,183 @@ ECO in the flow's variant ``result_count`` and times each step:
 ``make signoff-eco`` signs off ``signoff/garwolin_vdi_eco1.toml`` and runs our own
 checks, the views, the integration trial and the comparison of the views with release
 1.1's on the ECO's database.
+
+Speed grade 125 MHz
+-------------------
+
+Release 2.0 is a speed grade of release 1.2 at 125 MHz (8.0 ns), for a detector that
+reads out about 61,000 patterns/s at 2,048 cycles a pattern. It is a new implementation
+of release 1.2's function, from synthesis to GDS, in the same outline and with the same
+pins, pin order and rules, so that the chip swaps the views and nothing else. The
+grade's files are in ``grade125/``: ``copy.sh`` makes the design under
+``build/grade125/design`` from release 1.2's patched copy (``make eco-design``) and
+gives it the grade's clock and constraints, ``constraints.sh`` writes the grade's SDC
+from release 1.x's, and ``config.mk`` holds the flow settings that differ. The flow
+runs as the variant ``grade125``, and its ECO rounds end in ``grade125_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - uncertainty setup / hold
+   * - ``core_clk``
+     - 8.0 ns (125 MHz)
+     - 40 ns
+     - 0.3 / 0.05 ns
+   * - ``ahb_hclk``
+     - 20 ns (50 MHz), asynchronous to ``core_clk``
+     - 40 ns, synchronous to ``core_clk``
+     - 0.6 / 0.05 ns
+
+The port budgets stay as in release 1.x, since the frame receiver's 3.8 ns and the live
+view's 4.8 ns are wire and clock-to-output delays outside the block. The crossing bound
+and the bound on ``core_rst_n`` become 8.0 ns.
+
+Release 1.2 at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed database, timed against the grade's constraints with sign-off's
+extraction (``grade125/path_groups.tcl``, each endpoint's worst path in the first group
+that it matches), misses setup at 8.0 ns on one endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path group
+     - endpoints
+     - failing
+     - worst setup at slow (ns)
+     - worst path
+     - worst hold at fast (ns)
+   * - pixel input
+     - 185
+     - 1
+     - -0.064
+     - ``pix_sop`` to ``u_mask_store/u_mask2/enable_q``
+     - +0.192
+   * - result output
+     - 75
+     - 0
+     - +1.675
+     - ``u_result_out/res_beat[0]`` to ``res_beat[0]``
+     - +0.088
+   * - mask SRAM reads
+     - 256
+     - 0
+     - +0.485
+     - ``u_mask0`` ``A_DOUT[56]`` to ``u_mask_store/capture_q[0][56]``
+     - +1.848
+   * - SRAM inputs
+     - 856
+     - 0
+     - +4.245
+     - ``u_mask3/enable_q`` to ``u_mask3`` ``A_MEN``
+     - +0.099
+   * - accumulator read-modify-write
+     - 2,317
+     - 0
+     - +1.039
+     - ``gen_sum[5].u_sum/total[1]`` to ``u_accumulator/record_q[252]``
+     - +0.025
+   * - running sum
+     - 436
+     - 0
+     - +2.491
+     - ``gen_sum[5].u_sum/total[0]`` to ``total[34]``
+     - +0.114
+   * - crossings (8.0 ns bound)
+     - 85
+     - 0
+     - +4.590
+     - ``u_reset_sync/u_sync/sync_out`` to ``u_cdc/u_core_reset_sync/stage1_q``
+     - no hold check
+   * - reset bound (8.0 ns)
+     - 40
+     - 0
+     - +5.034
+     - ``core_rst_n`` to ``u_reset_sync/u_sync/stage1_q``
+     - +0.109
+   * - other register to register
+     - 4,232
+     - 0
+     - +0.381
+     - ``u_pixel_in/pixel_e4[84]`` to ``u_moments/lever_e5[15]``
+     - +0.035
+
+The one miss is a placement and sizing fault, not a logic depth one: from the input
+buffer, a ``sg13g2_nand2_1`` in ``u_pixel_in`` drives 125 fF at a slew of 1.16 ns (0.93
+ns) and a second ``sg13g2_nand2_1`` in ``u_mask_store`` drives 54 fF (0.82 ns), on the
+way from the bottom centre to the far mask macro. Repair at 9.523 ns had no reason to
+size them. No group calls for an RTL change, so the grade builds release 1.2's RTL
+unchanged.
+
+Budgets at 8.0 ns
+~~~~~~~~~~~~~~~~~
+
+All figures are at the slow corner with 5% OCV and 0.3 ns setup uncertainty.
+
+- Mask SRAM read. The macro's clock-to-output at slow is 7.27 ns in the kit's Liberty
+  at its smallest clock slew and load, and 7.37 to 7.39 ns at the 0.15 to 0.25 ns clock
+  slew and 15 fF of the capture register within 60 um. With OCV that is 7.76 ns, plus
+  0.32 ns of setup of ``sg13g2_sdfrbpq_1``, against 7.7 ns, so the read fits only with
+  the SRAM clock ahead of the capture registers. In release 1.2 the read had 0.485 ns
+  at 8.0 ns with a lead of about 1.05 ns, so it needs a lead of at least 0.57 ns. The
+  accumulator macro's 5.24 to 5.27 ns (5.53 ns with OCV) leaves 1.8 ns without any
+  lead.
+- SRAM inputs. A lead shortens every path into the macros by its length and lengthens
+  their hold margin by the same amount, since the macro samples earlier. Their worst
+  setup slack was 4.2 ns at a lead of 1.05 ns, so setup binds only near 5 ns of lead.
+  The macro input hold is 1.03 ns on ``A_DIN`` and ``A_BM`` and 0.89 ns on ``A_ADDR`` at
+  slow, 0.36 to 0.41 ns at fast, where the lead shrinks to about 0.4 ns. The worst input
+  hold had 0.099 ns after repair.
+- The lead window stays at 0.9 to 1.2 ns at slow, as in release 1.x. At 0.9 ns the read
+  keeps about 0.33 ns. A larger lead would add read slack and remove hold cells at the
+  macro inputs, but it needs a longer early branch for each of the eight macros, and
+  the window that the SRAM branch and our clock check already hold gives positive read
+  slack. The lead is measured against the mean register arrival, while the read ends at
+  the capture registers of its own macro, which may arrive earlier. Sign-off's setup on
+  those registers judges the read itself.
+- Pixel input. The 3.8 ns budget counts from the mean register clock arrival, so 8.0 -
+  0.3 - 3.8 = 3.9 ns remain for the input buffer, the logic and the setup of the first
+  register, about 3.5 ns of cells and wire. The pin registers stand at the bottom
+  centre. The mask enables are the only input paths that reach a macro corner.
+- Result output. 8.0 - 0.3 - 4.8 = 2.9 ns remain for the clock-to-output of the result
+  registers at the pins and the wire to the port. Release 1.2 had 1.68 ns left.
+- Running sum. The 36-bit add with clear had 2.49 ns left, so the one-cycle loop stays.
+- Crossings. The 8.0 ns bound applies to each path into a synchroniser or out of a held
+  register, without clock latency. The worst had 3.4 ns of delay.
+- Scan shift stays at 40 ns. Its hold is that of the functional tree.
+- Power. Release 1.2's 38.31 mW at 105 MHz scales to 45.6 mW at 125 MHz. The grade's
+  target is at most 47.0 mW on the workload's activity.
+
+What changes
+~~~~~~~~~~~~
+
+- Synthesis maps for 8.0 ns (``ABC_CLOCK_PERIOD_IN_PS``) with the same script, scan
+  flops and clock gates.
+- Global route. Release 1.1's global route needed up to 26 of its 30 congestion
+  iterations, and in runs 25 and 28 it stopped (GRT-0183, heap underflow) right after
+  the router took the wide rule off a congested trunk. At 8.0 ns on release 1.x's
+  floorplan (run 42) nearly all overflow in the iteration reports lay on a few wide-rule
+  trunks routed straight over an accumulator macro, where no vertical track is free
+  (usage 200 on capacity 0), and the mouths of the channels kept at most 51% of their
+  horizontal tracks. The tree builder clusters by distance alone, so about 15 trunks join
+  a buffer in an accumulator channel to buffers beyond the next macro. A wider channel
+  (200 um) made it worse: 65 iterations, and the rule came off two trunks. Moving the tree
+  buffers round the macros did not keep the router off them, and the run stopped with
+  GRT-0183 (run 43). The grade therefore keeps release 1.x's floorplan and gives every
+  trunk whose driver and one of its loads lie on opposite sides of a macro (the box
+  between them overlaps the macro) the default rule from the start
+  (``flow/hooks/trunks_across.tcl``). With 24 to 26 such trunks the router needed 7 or 8
+  iterations and took no rule off (run 44). The detailed route takes every trunk at the
+  default rule in any case.
+- Floorplan, tree, SRAM lead, grid, pins, padding and reserved tracks are release 1.x's.
+- Repair, the tree stage's hold pass and the ECO rounds use the grade's SDC. An ECO
+  round whose repair changes nothing ends there, and its input becomes its output,
+  since in release 1.1 each idle round took about 7 minutes to route and write the same
+  layout again.
+- ``signoff/garwolin_vdi_125.toml`` holds the locked limits of the grade, the grade's
+  SDC and a ``[frozen]`` table on release 1.2's final database that keeps ports, pins,
+  pin order and outline.

@@ -16,7 +16,7 @@ proc ns {value} {
 set database [setting CLOCK_DB]
 set corner [setting CLOCK_CORNER]
 set mode [setting CLOCK_MODE]
-set sdc [setting CLOCK_SDC flow/constraints/$mode.sdc]
+set sdc [setting CLOCK_SDC [setting CLOCK_SDC_DIR flow/constraints]/$mode.sdc]
 set failures 0
 
 # The early SRAM branch, against the register mean at the slow corner.

@@ -10,7 +10,7 @@ import traceback
 import openroad
 
 # CHIP SIDE
-CLOCK_PERIOD = 9.523         # ns, 105 MHz
+CLOCK_PERIOD = 9.523         # ns, 105 MHz, unless --period gives another
 SETUP_UNCERTAINTY = 0.30     # ns
 HOLD_UNCERTAINTY = 0.05      # ns
 PIXEL_BUDGET = 3.8           # ns after the mean clock arrival
@@ -252,6 +252,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", default="build/views")
     parser.add_argument("--out", default="build/integration/trial")
+    parser.add_argument("--period", type=float, default=CLOCK_PERIOD, help="core_clk period in ns")
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
 
     # INPUTS
@@ -497,7 +498,7 @@ def main():
     if not pixel or not result:
         raise TrialError("the abstract has no pixel input or no result output")
 
-    tcl(f"create_clock -name core_clk -period {CLOCK_PERIOD} [get_ports core_clk]")
+    tcl(f"create_clock -name core_clk -period {args.period} [get_ports core_clk]")
     tcl(f"set_clock_uncertainty -setup {SETUP_UNCERTAINTY} [get_clocks core_clk]")
     tcl(f"set_clock_uncertainty -hold {HOLD_UNCERTAINTY} [get_clocks core_clk]")
     # With an ideal clock OpenSTA takes the model's clock tree path off every

@@ -8,7 +8,7 @@ mkdir -p "$out"
 rm -f "$out/trial.log" "$out/faults.txt" "$out/integration_top.def"
 
 timeout 1800 openroad -python -exit -threads "${INTEGRATION_THREADS:-2}" scripts/handoff/integration_trial.py \
-    -- --views "$views" --out "$out" >"$out/trial.log" 2>&1
+    -- --views "$views" --out "$out" --period "${INTEGRATION_PERIOD:-9.523}" >"$out/trial.log" 2>&1
 status=$?
 grep -E "^(views: |[A-Za-z0-9 ]+ (PASS|FAIL): |INTEGRATION )" "$out/trial.log"
 

@@ -4,6 +4,7 @@ cd "$(dirname "$0")/../.."
 
 database=${1:-build/flow/results/ihp-sg13g2/garwolin_vdi/base/6_final.odb}
 out=${VIEWS_OUT:-build/views}
+sdc_dir=${VIEWS_SDC_DIR:-flow/constraints}
 threads=${VIEWS_THREADS:-2}
 signoff_parasitics=${VIEWS_SIGNOFF_SPEF:-build/signoff/garwolin_vdi/parasitics}
 
@@ -61,7 +62,7 @@ view_name() {
     fi
 }
 for mode in $modes; do
-    grep -v "set_driving_cell" "flow/constraints/$mode.sdc" >"$out/work/model_$mode.sdc"
+    grep -v "set_driving_cell" "$sdc_dir/$mode.sdc" >"$out/work/model_$mode.sdc"
     if grep -q "set_driving_cell" "$out/work/model_$mode.sdc"; then
         fail "set_driving_cell is still in $out/work/model_$mode.sdc"
     fi
@@ -107,7 +108,7 @@ while read -r corner stdcell sram_suffix signoff_corner; do
 done <<<"$corners"
 
 # COPIES
-cp flow/constraints/func.sdc flow/constraints/shift.sdc "$out/sdc/"
+cp "$sdc_dir/func.sdc" "$sdc_dir/shift.sdc" "$out/sdc/"
 cp doc/pin_order "$out/pin_order"
 cp rules/*.tcl "$out/rules/"
 chains=${VIEWS_SCAN_CHAINS:-build/scan/chains.tsv}
