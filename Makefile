@@ -66,7 +66,8 @@ eco: eco2
 # The grade builds beside release 1.1 (7 and 8 threads), and its sign-off
 # follows once release 1.2's ECO is built, since its frozen footprint and view
 # comparison read release 1.2's database and views. Every step runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. A sign-off run counts only with the
+# verdict SIGNOFF PASS: an open item (SIGNOFF OPEN) exits 0 but fails here.
 signoff:
 	mkdir -p $(GRADE_OUT)
 	status=0; \
@@ -80,7 +81,9 @@ signoff:
 # release 1.1 and then for the ECO of release 1.2.
 signoff-release-1: eco
 	status=0; \
-	signoff run signoff/garwolin_vdi.toml -j 8 --record || status=1; \
+	mkdir -p build/verdicts; \
+	signoff run signoff/garwolin_vdi.toml -j 8 --record 2>&1 | tee build/verdicts/garwolin_vdi.log; \
+	tail -n 1 build/verdicts/garwolin_vdi.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory integration || status=1; \
@@ -161,7 +164,9 @@ signoff-eco: eco-result-count
 
 signoff-eco-checks:
 	status=0; \
-	signoff run signoff/garwolin_vdi_eco1.toml -j 8 --record || status=1; \
+	mkdir -p build/verdicts; \
+	signoff run signoff/garwolin_vdi_eco1.toml -j 8 --record 2>&1 | tee build/verdicts/garwolin_vdi_eco1.log; \
+	tail -n 1 build/verdicts/garwolin_vdi_eco1.log | grep -q '^SIGNOFF PASS' || status=1; \
 	python3 eco/result_count/worst_paths.py build/signoff/garwolin_vdi build/signoff/garwolin_vdi_eco1 \
 	  | tee build/result_count/worst_paths.md || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
@@ -322,7 +327,7 @@ GRADE_SDC     = grade125/constraints
 
 .PHONY: grade-design grade-synth grade-floorplan grade-place grade-cts grade-route grade-gds grade-eco \
         signoff-grade signoff-grade-checks own-checks-grade views-grade integration-grade compare-views-grade \
-        grade-check-place picture-grade grade-bench-periods
+        grade-check-place picture-grade grade-bench-periods grade-path-groups
 
 grade-design:
 	grade125/copy.sh $(GRADE_DESIGN)
@@ -378,12 +383,36 @@ signoff-grade: grade-eco
 
 signoff-grade-checks:
 	status=0; \
-	signoff run signoff/garwolin_vdi_125.toml -j 7 --record || status=1; \
+	mkdir -p build/verdicts; \
+	signoff run signoff/garwolin_vdi_125.toml -j 7 --record 2>&1 | tee build/verdicts/garwolin_vdi_125.log; \
+	tail -n 1 build/verdicts/garwolin_vdi_125.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade || status=1; \
 	$(MAKE) --no-print-directory views-grade || status=1; \
 	$(MAKE) --no-print-directory integration-grade || status=1; \
 	$(MAKE) --no-print-directory compare-views-grade || status=1; \
 	$(MAKE) --no-print-directory grade-bench-periods || status=1; \
+	$(MAKE) --no-print-directory grade-path-groups || status=1; \
+	python3 eco/result_count/worst_paths.py build/signoff/garwolin_vdi_eco1 build/signoff/garwolin_vdi_125 \
+	  | tee $(GRADE_OUT)/worst_paths.md || status=1; \
+	openroad -python -exit grade125/cells_by_kind.py -- $(RESULT_COUNT_ODB) >$(GRADE_OUT)/cells_release_1_2.txt || status=1; \
+	openroad -python -exit grade125/cells_by_kind.py -- $(GRADE_ODB) >$(GRADE_OUT)/cells_grade.txt || status=1; \
+	exit $$status
+
+# Path groups of release 1.2's and the grade's databases against the grade's
+# constraints, each on its own sign-off extraction.
+GRADE_GROUPS = $(GRADE_OUT)/path_groups
+grade-path-groups:
+	mkdir -p $(GRADE_GROUPS)
+	status=0; \
+	for run in garwolin_vdi_eco1 garwolin_vdi_125; do \
+	  for corner in slow fast; do \
+	    spef=$$(ls build/signoff/$$run/parasitics/$${corner}_*.spef); \
+	    PG_ODB=build/signoff/$$run/layout/final.odb PG_SDC=$(GRADE_SDC)/func.sdc PG_CORNER=$$corner PG_SPEF=$$spef \
+	      PG_OUT=$(GRADE_GROUPS)/$${run}_$$corner.tsv timeout 1800 $(OPENROAD) grade125/path_groups.tcl \
+	      >$(GRADE_GROUPS)/$${run}_$$corner.log 2>&1 || status=1; \
+	    column -t -s "$$(printf '\t')" $(GRADE_GROUPS)/$${run}_$$corner.tsv || status=1; \
+	  done; \
+	done; \
 	exit $$status
 
 # The locked bench's test=result_count cannot run at exactly 8.0 ns (see the

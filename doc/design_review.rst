@@ -6,7 +6,9 @@ through it. The first round covered ordinary operation, limits and mode changes,
 the budgets (rows R1 to R11). The second round covered resets, ENABLE, the started
 vector and the power grid (rows S1 to S6). The third round covered the plan of the
 functional ECO that adds RESULT_COUNT in release 1.2, with its RTL patch, on release
-1.1's final database (rows T1 to T14), and T15 is a fault that its bench found. Each row gives the failing case, its severity,
+1.1's final database (rows T1 to T14), and T15 is a fault that its bench found. The
+fourth round covered the plan of the 125 MHz speed grade of release 2.0 (rows G1 to G6),
+and G7 and G8 are faults that its first runs found. Each row gives the failing case, its severity,
 the fix, and the bench run, test or flow run that covers it. The fixes of rows R and S
 are in the interface note or the plan, and those of rows T1 to T4 and T15 are in the
 ECO and its bench. A row of severity none gives a case that was worked through and found
@@ -181,3 +183,44 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - Found by the bench of release 1.2, not by reading the plan. A core reset falls while the fourth record of a line is on the result port, before its beat 3. In the cycle in which ``res_valid`` falls, the clock-gated beat registers load beat 3 (``res_beat`` 3, the next ``res_data``), because ``advance`` in the result port does not look at the reset. The interface note requires the last beat to be kept while ``res_valid`` is low. Release 1.1's RTL fails the same case in the same way.
      - ``advance`` is gated with the core reset in the patch, and the ECO puts one AND gate in front of the clock gate's enable.
      - bench ``test=result_count_cut`` (group ``cut record``), on the RTL and on the final netlist; sign-off's equivalence of the ECO
+   * - G1
+     - medium
+     - The grade's plan said that a larger SRAM clock lead costs hold at the macro inputs. It gains hold instead, since the macro samples earlier: at fast, with a clock-to-output of 0.145 ns and an ``A_DIN`` hold of 0.405 ns, the input hold margin before repair is +0.03 ns at a lead of 0.9 ns (0.34 ns at fast), +0.26 ns at 1.5 ns and +0.45 ns at 2.0 ns. The mask read gains the same, and only the macro input setup binds, near 5.3 ns of lead.
+     - The budgets are corrected. The window stays at 0.9 to 1.2 ns, because it gives the read positive slack at its lower end and a longer early branch to each macro is not needed for it.
+     - sign-off's setup and hold on the SRAM inputs and the capture registers; our clock check of the window on the grade's database
+   * - G2
+     - medium
+     - The lead is measured against the mean register arrival, but the read ends at the capture registers of its own macro. With a spread of up to 0.5 ns those can arrive early: at 0.34 ns before the mean the read, which keeps 0.335 ns at a 0.9 ns lead, fails.
+     - The plan states that sign-off's setup on the capture registers judges the read, and the grade's release table gives the mask read's worst slack.
+     - sign-off's setup at slow (path group mask SRAM reads)
+   * - G3
+     - medium
+     - ``ahb_hresetn`` clears two hclk flops asynchronously, and their outputs reach the core's synchronisers. With the 9.0 ns input budget, the reset tree and the clear arc, the asserting edge arrives about 9.9 ns after the hclk edge, against the 8.0 ns bound on crossings.
+     - None. Each of those flops drives one bit into a two-stage synchroniser, so the arrival time moves only the core cycle in which the reset is seen. The bound is for the held buses. OpenSTA does not time the clear arc, so no path exists in sign-off's timing, and its crossings check finds the synchroniser scheme on both bits.
+     - sign-off's crossings and constrained checks; bench ``test=ahb_reset``, ``test=both_resets``
+   * - G4
+     - low
+     - The read budget quoted the Liberty clock-to-output at the smallest clock slew and load (7.27 and 5.15 ns) and left out the capture setup. At 0.15 to 0.25 ns of clock slew and 15 fF it is 7.37 to 7.39 and 5.24 to 5.27 ns, so the accumulator read keeps 1.8 ns without a lead, not 2.3 ns.
+     - The budgets use the figures at the design's slew and load and include the setup of ``sg13g2_sdfrbpq_1``.
+     - sign-off's setup at slow
+   * - G5
+     - low
+     - A wider channel moves ``A0`` and ``A2`` up: at 250 um the mask-to-accumulator gaps fall to 95.6 um, and the band between ``A0`` and ``M0`` that carries the AHB and test pins shrinks, so pins that must not move could end up beside a macro.
+     - The channel stays at 150 um (a 200 um channel made global route worse, run 42), and the pins are placed from release 1.x's plan.
+     - sign-off's frozen check (ports, pins, pin order, outline) and ``make compare-views-grade``
+   * - G6
+     - low
+     - The minimum core reset was given only as 305 ns, which is 32 cycles at 105 MHz and 38 at 125 MHz.
+     - The interface note gives 32 cycles, 256 ns at 125 MHz. The bench applies its resets in ``core_clk`` cycles.
+     - bench ``test=core_reset`` and ``test=both_resets`` at 8.0 ns
+   * - G7
+     - medium
+     - Found by the locked bench at 8.0 ns, not by reading the plan. ``test=result_count`` waits for an ``ahb_hclk`` edge 2.0 to 3.0 ns after a ``core_clk`` edge before each step of its clear sweep. At exactly 8.0 ns the two clocks keep two phases, 1.37 and 5.37 ns, so the wait never ends and the watchdog stops the run. At 7.98 and 8.02 ns the run passes on the same RTL.
+     - None in the project, since the bench is locked. The run stays in and is listed as open. ``grade125/bench_periods.sh`` runs it at 7.98 and 8.02 ns and rejects a damaged RTL.
+     - ``make grade-bench-periods``; sign-off's bench, coverage, mutants and gatesim of the grade stay open
+   * - G8
+     - medium
+     - Found by the grade's first run. Global route stopped with GRT-0183 after the router took the wide rule off ``clknet_4_0_0_core_clk_regs``. The trunks that the tree builder joins across an accumulator macro carry nearly all overflow in the iteration reports, while the channel mouths use at most 51% of their horizontal tracks.
+     - Trunks whose driver and a load lie on opposite sides of a macro take the default rule in global routing from the start.
+     - runs 43 to 45, and global route at the first attempt in the release run
+

@@ -23,3 +23,8 @@ export VDI_SCAN_CHAINS = build/grade125/scan/chains.tsv
 # Trunks whose driver and a load lie on opposite sides of a macro take the
 # default rule (flow/hooks/trunks_across.tcl).
 export VDI_TRUNKS_ACROSS_PLAIN = 1
+
+# ECO ROUNDS
+# The rounds judge SRAM outputs 2% below their load limit, since sign-off read
+# one 0.06% over where the round read it within (flow/eco/macro_load_margin.tcl).
+export VDI_ECO_MACRO_LOAD_MARGIN = 2

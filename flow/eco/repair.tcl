@@ -17,6 +17,14 @@ foreach corner $::env(CORNERS) {
     set key "[string toupper $corner]_LIB_FILES"
     set ::env($key) [fanout_liberty::substitute $::env($key) $::env(RESULTS_DIR)/eco_liberty]
 }
+if {[info exists ::env(VDI_ECO_MACRO_LOAD_MARGIN)]} {
+    source flow/eco/macro_load_margin.tcl
+    foreach corner $::env(CORNERS) {
+        set key "[string toupper $corner]_LIB_FILES"
+        set ::env($key) [macro_load_margin::substitute $::env($key) $::env(RESULTS_DIR)/eco_liberty \
+            $::env(VDI_ECO_MACRO_LOAD_MARGIN)]
+    }
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_IN)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -13,6 +13,10 @@ sram_clock::attach
 source flow/hooks/clock_sinks.tcl
 clock_sinks::split
 clock_sinks::pull_across
+if {[info exists ::env(VDI_TREE_ROUND_MACROS)] && $::env(VDI_TREE_ROUND_MACROS)} {
+    source flow/hooks/trunks_across.tcl
+    trunks_across::place_buffers
+}
 estimate_parasitics -placement
 
 # SHIFT PATHS
