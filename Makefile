@@ -11,7 +11,7 @@ CHECK_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
              $(SRAM_LIB)/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: signoff-release-1 eco-design eco-synth eco-delta eco-result-count eco-result-count-steps signoff-eco signoff-eco-checks synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
+.PHONY: signoff-release-1 signoff-release-checks signoff-grade-own signoff-grade-compare eco-design eco-synth eco-delta eco-result-count eco-result-count-steps signoff-eco signoff-eco-checks synth floorplan place cts route gds eco1 eco2 eco signoff cells check-floorplan check-place ci-place early \
         report-place report-stage congestion congestion-picture picture picture-routed outline clean ci own-checks views \
         integration own-checks-eco views-eco integration-eco compare-views
 
@@ -63,23 +63,35 @@ eco2: eco1
 eco: eco2
 	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
-# The grade builds beside release 1.1 (7 and 8 threads), and its sign-off
-# follows once release 1.2's ECO is built, since its frozen footprint and view
-# comparison read release 1.2's database and views. Every step runs, and the
-# target fails if any of them failed. A sign-off run counts only with the
-# verdict SIGNOFF PASS: an open item (SIGNOFF OPEN) exits 0 but fails here.
+# The grade builds beside release 1.1 (7 and 8 threads). Once release 1.2's
+# ECO is built, release 1.x's checks run beside the grade's sign-off, own
+# checks and views. The grade's view comparison and path groups read release
+# 1.2's views and sign-off, so they come last. Every step runs, and the target
+# fails if any of them failed. A sign-off run counts only with the verdict
+# SIGNOFF PASS: an open item (SIGNOFF OPEN) exits 0 but fails here.
 signoff:
-	mkdir -p $(GRADE_OUT)
+	mkdir -p $(GRADE_OUT) build/verdicts
 	status=0; \
 	$(MAKE) --no-print-directory grade-eco >$(GRADE_OUT)/build.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-release-1 || status=1; \
-	wait $$grade || { status=1; echo "the grade's build failed, see $(GRADE_OUT)/build.log"; }; \
-	$(MAKE) --no-print-directory signoff-grade-checks || status=1; \
+	$(MAKE) --no-print-directory eco-result-count || status=1; \
+	$(MAKE) --no-print-directory signoff-release-checks >build/verdicts/release_checks.log 2>&1 & release=$$!; \
+	if wait $$grade; then \
+	  $(MAKE) --no-print-directory signoff-grade-own || status=1; \
+	else \
+	  status=1; echo "the grade's build failed, see $(GRADE_OUT)/build.log"; \
+	fi; \
+	wait $$release || status=1; \
+	cat build/verdicts/release_checks.log; \
+	$(MAKE) --no-print-directory signoff-grade-compare || status=1; \
 	exit $$status
 
 # The sign-off command first, then the measurements that it leaves to us, for
 # release 1.1 and then for the ECO of release 1.2.
 signoff-release-1: eco
+	$(MAKE) --no-print-directory eco-result-count-steps
+	$(MAKE) --no-print-directory signoff-release-checks
+
+signoff-release-checks:
 	status=0; \
 	mkdir -p build/verdicts; \
 	signoff run signoff/garwolin_vdi.toml -j 8 --record 2>&1 | tee build/verdicts/garwolin_vdi.log; \
@@ -87,7 +99,7 @@ signoff-release-1: eco
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory integration || status=1; \
-	{ $(MAKE) --no-print-directory eco-result-count-steps && $(MAKE) --no-print-directory signoff-eco-checks; } || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-checks || status=1; \
 	exit $$status
 
 FINAL_ODB = $(ECO_RESULTS)/6_final.odb
@@ -383,36 +395,29 @@ signoff-grade: grade-eco
 
 signoff-grade-checks:
 	status=0; \
+	$(MAKE) --no-print-directory signoff-grade-own || status=1; \
+	$(MAKE) --no-print-directory signoff-grade-compare || status=1; \
+	exit $$status
+
+signoff-grade-own:
+	status=0; \
 	mkdir -p build/verdicts; \
 	signoff run signoff/garwolin_vdi_125.toml -j 7 --record 2>&1 | tee build/verdicts/garwolin_vdi_125.log; \
 	tail -n 1 build/verdicts/garwolin_vdi_125.log | grep -q '^SIGNOFF PASS' || status=1; \
 	$(MAKE) --no-print-directory own-checks-grade || status=1; \
 	$(MAKE) --no-print-directory views-grade || status=1; \
 	$(MAKE) --no-print-directory integration-grade || status=1; \
-	$(MAKE) --no-print-directory compare-views-grade || status=1; \
 	$(MAKE) --no-print-directory grade-bench-periods || status=1; \
+	exit $$status
+
+signoff-grade-compare:
+	status=0; \
+	$(MAKE) --no-print-directory compare-views-grade || status=1; \
 	$(MAKE) --no-print-directory grade-path-groups || status=1; \
 	python3 eco/result_count/worst_paths.py build/signoff/garwolin_vdi_eco1 build/signoff/garwolin_vdi_125 \
 	  | tee $(GRADE_OUT)/worst_paths.md || status=1; \
 	openroad -python -exit grade125/cells_by_kind.py -- $(RESULT_COUNT_ODB) >$(GRADE_OUT)/cells_release_1_2.txt || status=1; \
 	openroad -python -exit grade125/cells_by_kind.py -- $(GRADE_ODB) >$(GRADE_OUT)/cells_grade.txt || status=1; \
-	exit $$status
-
-# Path groups of release 1.2's and the grade's databases against the grade's
-# constraints, each on its own sign-off extraction.
-GRADE_GROUPS = $(GRADE_OUT)/path_groups
-grade-path-groups:
-	mkdir -p $(GRADE_GROUPS)
-	status=0; \
-	for run in garwolin_vdi_eco1 garwolin_vdi_125; do \
-	  for corner in slow fast; do \
-	    spef=$$(ls build/signoff/$$run/parasitics/$${corner}_*.spef); \
-	    PG_ODB=build/signoff/$$run/layout/final.odb PG_SDC=$(GRADE_SDC)/func.sdc PG_CORNER=$$corner PG_SPEF=$$spef \
-	      PG_OUT=$(GRADE_GROUPS)/$${run}_$$corner.tsv timeout 1800 $(OPENROAD) grade125/path_groups.tcl \
-	      >$(GRADE_GROUPS)/$${run}_$$corner.log 2>&1 || status=1; \
-	    column -t -s "$$(printf '\t')" $(GRADE_GROUPS)/$${run}_$$corner.tsv || status=1; \
-	  done; \
-	done; \
 	exit $$status
 
 # The locked bench's test=result_count cannot run at exactly 8.0 ns (see the

@@ -19,9 +19,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 # SCAN
 export VDI_SCAN_CHAINS = build/grade125/scan/chains.tsv
 
-# GLOBAL ROUTE
-# Trunks whose driver and a load lie on opposite sides of a macro take the
-# default rule (flow/hooks/trunks_across.tcl).
+# CLOCK TREE AND GLOBAL ROUTE
+# Tree buffers whose wires go round a macro move to the side where those wires
+# are shortest, and trunks whose driver and a load still lie on opposite sides
+# of a macro take the default rule (flow/hooks/trunks_across.tcl).
+export VDI_TREE_ROUND_MACROS   = 1
 export VDI_TRUNKS_ACROSS_PLAIN = 1
 
 # ECO ROUNDS

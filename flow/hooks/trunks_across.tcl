@@ -175,19 +175,23 @@ proc trunks_across::place_buffers {} {
             if {![llength $home]} {
                 continue
             }
+            # The driver of the input net and every load of the output net
             set neighbours {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ni {CLOCK SIGNAL}} {
                     continue
                 }
+                set output [$iterm isOutputSignal]
                 foreach other [$net getITerms] {
-                    if {[$other getInst] ne $inst} {
+                    if {[$other getInst] ne $inst && ($output || [$other isOutputSignal])} {
                         lappend neighbours [centre [$other getInst]]
                     }
                 }
-                foreach bterm [$net getBTerms] {
-                    lappend neighbours [centre $bterm]
+                if {!$output} {
+                    foreach bterm [$net getBTerms] {
+                        lappend neighbours [centre $bterm]
+                    }
                 }
             }
             if {![llength $neighbours]} {
