@@ -455,12 +455,14 @@ views-grade:
 integration-grade:
 	INTEGRATION_PERIOD=8.0 scripts/handoff/integration_trial.sh $(GRADE_VIEWS) $(GRADE_OUT)/integration/trial
 
-# Pins, size, pin order and outline must equal release 1.2's.
+# Pins, size, pin order and outline must equal release 1.2's. The lost-arc
+# case plants a move of exactly 0.05 ns, so it compares the grade's views with
+# a damaged copy of themselves.
 compare-views-grade:
 	status=0; \
 	scripts/handoff/compare_views.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare || status=1; \
 	tests/cases/compare_views_moved_pin.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare/cases/moved_pin || status=1; \
-	tests/cases/compare_views_lost_arc.sh $(RESULT_COUNT_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare/cases/lost_arc || status=1; \
+	tests/cases/compare_views_lost_arc.sh $(GRADE_VIEWS) $(GRADE_VIEWS) $(GRADE_OUT)/compare/cases/lost_arc || status=1; \
 	exit $$status
 
 picture-grade:

@@ -608,7 +608,21 @@ What changes
   (``flow/hooks/trunks_across.tcl``). With 24 to 26 such trunks the router needed 7 or 8
   iterations and took no rule off (run 44). The detailed route takes every trunk at the
   default rule in any case.
-- Floorplan, tree, SRAM lead, grid, pins, padding and reserved tracks are release 1.x's.
+- Clock tree. The tree builder places a branch point where the straight lines meet, and
+  one that falls on an accumulator is legalised into the opening above or below it. In
+  the grade's first full run (run 45) a chain of three such buffers zigzagged across
+  ``u_acc1``, each link routed out through the channel mouth and back, and the
+  ``core_clk`` spread at slow reached 0.599 ns on the routed database against 0.5 ns.
+  After the tree is built, each tree buffer inside a macro column whose wires go round
+  a macro moves to the opening, or to the central band beside the column, where its
+  wires to its driver and loads are shortest when routed round the macros
+  (``trunks_across::place_buffers``). On run 45's placement that moved 14 buffers, and
+  the spread at global route fell from 0.521 to 0.371 ns (run 46).
+- Floorplan, SRAM lead, grid, pins, padding and reserved tracks are release 1.x's.
+- ECO rounds. Sign-off of run 45 read one SRAM output at 64.04 fF against its limit of
+  64 fF, where the last round, on the same extraction, read it within the limit. The
+  grade's rounds judge SRAM outputs 2% below their load limit
+  (``flow/eco/macro_load_margin.tcl``), so such a pin gets its buffer.
 - Repair, the tree stage's hold pass and the ECO rounds use the grade's SDC. An ECO
   round whose repair changes nothing ends there, and its input becomes its output,
   since in release 1.1 each idle round took about 7 minutes to route and write the same

@@ -35,12 +35,15 @@ def spread(net):
         max(box.yMax() for box in boxes) - min(box.yMin() for box in boxes)
 
 
+# The weak trunk buffer is a buffer of the tree builder's ungated tree. On the
+# 125 MHz grade's database the longest nets lay behind a clock gate or on an
+# SRAM clock line, and their weak buffer did not show at the planted limit.
 registers = {}
 longest = None
-pending = [root]
+pending = [(root, False)]
 seen = set()
 while pending:
-    net = pending.pop()
+    net, gated = pending.pop()
     if net.getName() in seen:
         continue
     seen.add(net.getName())
@@ -61,8 +64,9 @@ while pending:
         output = next((term for term in iterm.getInst().getITerms() if term.isOutputSignal()), None)
         if output is None or output.getNet() is None:
             continue
-        pending.append(output.getNet())
-        if buffer and (longest is None or spread(output.getNet()) > longest[0]):
+        pending.append((output.getNet(), gated or gate))
+        tree = iterm.getInst().getName().startswith("clkbuf_")
+        if buffer and tree and not gated and (longest is None or spread(output.getNet()) > longest[0]):
             longest = (spread(output.getNet()), iterm.getInst())
 if not registers or longest is None:
     raise SystemExit("core_clk has no buffered tree")
@@ -107,8 +111,15 @@ print(f"planted sram: {macro.getName()}/A_CLK moved to {leaf.getName()}")
 
 # WEAK TRUNK BUFFER
 # The tree buffer that drives the longest net becomes the weakest buffer.
-longest[1].setDoNotTouch(False)
-longest[1].swapMaster(design.getDb().findMaster("sg13g2_buf_1"))
+# The output pin keeps its place, so that the routed wire still starts on it.
+weak = longest[1]
+weak.setDoNotTouch(False)
+before = weak.findITerm("X").getBBox()
+weak.swapMaster(design.getDb().findMaster("sg13g2_buf_1"))
+after = weak.findITerm("X").getBBox()
+x, y = weak.getLocation()
+weak.setLocation(x + (before.xMin() + before.xMax() - after.xMin() - after.xMax()) // 2,
+                 y + (before.yMin() + before.yMax() - after.yMin() - after.yMax()) // 2)
 print(f"planted slew: {longest[1].getName()} is now sg13g2_buf_1 and drives {longest[0] / block.getDbUnitsPerMicron():.0f} um")
 
 odb.write_db(design.getDb(), target)
