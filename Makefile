@@ -420,6 +420,23 @@ signoff-grade-compare:
 	openroad -python -exit grade125/cells_by_kind.py -- $(GRADE_ODB) >$(GRADE_OUT)/cells_grade.txt || status=1; \
 	exit $$status
 
+# Path groups of release 1.2's and the grade's databases against the grade's
+# constraints, each on its own sign-off extraction.
+GRADE_GROUPS = $(GRADE_OUT)/path_groups
+grade-path-groups:
+	mkdir -p $(GRADE_GROUPS)
+	status=0; \
+	for run in garwolin_vdi_eco1 garwolin_vdi_125; do \
+	  for corner in slow fast; do \
+	    spef=$$(ls build/signoff/$$run/parasitics/$${corner}_*.spef); \
+	    PG_ODB=build/signoff/$$run/layout/final.odb PG_SDC=$(GRADE_SDC)/func.sdc PG_CORNER=$$corner PG_SPEF=$$spef \
+	      PG_OUT=$(GRADE_GROUPS)/$${run}_$$corner.tsv timeout 1800 $(OPENROAD) grade125/path_groups.tcl \
+	      >$(GRADE_GROUPS)/$${run}_$$corner.log 2>&1 || status=1; \
+	    column -t -s "$$(printf '\t')" $(GRADE_GROUPS)/$${run}_$$corner.tsv || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # The locked bench's test=result_count cannot run at exactly 8.0 ns (see the
 # README). It runs at 7.98 and 8.02 ns on the grade's RTL, and must reject a
 # counter that a write does not clear.

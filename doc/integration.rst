@@ -720,6 +720,102 @@ reset cuts a record short, ``res_beat``, ``res_pos`` and ``res_data`` take the n
 beat's values in the cycle in which ``res_valid`` falls. A receiver that reads these
 outputs only while ``res_valid`` is high sees no difference.
 
+Release 2.0: the 125 MHz grade
+------------------------------
+
+Release 2.0 is release 1.2's function at 125 MHz (8.0 ns), built again from synthesis
+in the same outline, with the same pins, pin order, supply stripes, reserved tracks and
+rules (*Garwolin-VDI plan*, section Speed grade 125 MHz). Its database is
+``build/flow/results/ihp-sg13g2/garwolin_vdi/grade125_eco/6_final.odb`` and its sign-off
+configuration ``signoff/garwolin_vdi_125.toml``. The grade is not signed off: its
+sign-off leaves one bench run of the locked bench open (README, section Release 2.0).
+
+``make views-grade`` writes the grade's views into ``build/grade125/views`` from that
+database, with sign-off's extraction of each corner and the grade's SDC
+(``grade125/constraints``), and runs the same checks and damaged cases as ``make views``.
+``make integration-grade`` runs the integration trial on them at 8.0 ns, and
+``make compare-views-grade`` compares them with release 1.2's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - view
+     - release 2.0
+     - reason
+   * - ``garwolin_vdi.gds``, ``garwolin_vdi.lef``
+     - replaced
+     - a new layout. The LEF's pins and size equal release 1.2's, and its obstructions follow the new wires
+   * - ``lib/*.lib``, both modes
+     - replaced
+     - port timing of the new layout
+   * - ``garwolin_vdi.v``, ``garwolin_vdi_power.v``, ``spef/*.spef``
+     - replaced
+     - a new netlist and its extraction
+   * - ``scan_chains.tsv``
+     - replaced
+     - new chains of 464 and 465 flops
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``
+     - replaced
+     - ``core_clk`` at 8.0 ns in func, and the crossing and ``core_rst_n`` bounds at 8.0 ns. The port budgets are release 1.x's
+   * - ``pin_order``, ``rules/*.tcl``
+     - kept
+     - the same pins, rules and track grid
+
+The chip keeps the block's place and its floorplan, times both modes again with the new
+models, SPEF and constraints at 125 MHz, and checks its layout again with the new GDS.
+The trial of run 47 placed the block against the frame receiver from these views alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check at the pins
+     - release 2.0 at 8.0 ns (run 47)
+   * - pixel setup at slow, inputs 3.8 ns after the mean arrival (1.888 ns)
+     - +0.854 ns at ``pix_sop``
+   * - result setup at slow, outputs 4.8 ns before the next edge
+     - +1.591 ns at ``res_beat[1]``
+   * - pixel hold at fast, from the mean arrival (0.902 ns)
+     - +0.193 ns at ``pix_data[46]``
+   * - result hold at fast
+     - +0.142 ns at ``res_data[40]``
+
+In run 47, 8,158 of the figures of the six models moved by more than 1% of release
+1.2's, since every path was placed, repaired and routed again. Pins, size, pin order
+and outline are equal, and no port, arc or table is missing. The largest moves at the
+slow corner of the functional model are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - ports and figure
+     - largest change against release 1.2
+     - comment
+   * - ``pix_data[*]``, ``pix_valid``: setup
+     - +0.358 ns (``pix_data[10]``)
+     - new placement of the pixel input registers. The trial's pixel setup at 8.0 ns keeps +0.854 ns
+   * - ``pix_data[*]``, ``pix_valid``: hold
+     - -0.358 ns (``pix_data[10]``)
+     - the same paths. The trial's pixel hold keeps +0.193 ns at fast
+   * - ``res_data[*]``, ``res_pos[*]``, ``res_beat[*]``: clock to output
+     - -0.266 ns (``res_data[20]``)
+     - earlier result registers. The trial's result setup keeps +1.591 ns
+   * - ``ahb_haddr[*]``, ``ahb_hresetn``, ``ahb_hsize[*]``: setup
+     - -0.582 ns (``ahb_haddr[0]``)
+     - a new slave placement. ``ahb_hclk`` and the AHB budgets are unchanged
+   * - ``ahb_hwdata[*]``: setup and hold
+     - +0.227 and -0.229 ns (``ahb_hwdata[4]``)
+     - new write-data paths to the held registers
+   * - ``ahb_hrdata[*]``: clock to output
+     - +0.158 ns (``ahb_hrdata[30]``)
+     - inside the 9.0 ns output budget
+   * - ``core_clk``: clock tree path
+     - -0.145 ns
+     - the grade's tree, 2.18 ns mean insertion at slow against 2.20 ns
+
+The full list is ``build/grade125/compare/liberty_moved.tsv``.
+
 Tables from a run
 -----------------
 
@@ -749,6 +845,8 @@ What was not run
 ----------------
 
 These notes rest on the following estimates and gaps:
+
+- The grade's figures come from run 47, ``make signoff`` of commit b3bf015 from a clean clone. The grade is not signed off: the locked bench's ``test=result_count`` cannot run at exactly 8.0 ns, so its bench, gate simulation, coverage and mutants stay open. The integration trial's damaged cases did not run on the grade's views.
 
 - The figures of release 1.2 come from run 39, ``make signoff`` of commit ce30dfb from a clean clone (SIGNOFF PASS for both configurations, every own check passing on both databases). The generated tables below the section Tables from a run still describe release 1.1 (run 34), whose database run 39 rebuilt byte for byte; ``notes_tables.py`` has no variant for the ECO's database.
 - The integration trial's two damaged cases ran with release 1.1's views only.

@@ -41,3 +41,11 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 38,36_result_count_eco_probes.rst,RESULT_COUNT ECO of 88ac4cc on run 34's database,,,,,,,35635,53.9,2721.6x1360.8,views and trial pass; own checks pass with ce30dfb's damaged inputs; sign-off not run
 39,39_release_1_2.rst,make signoff of ce30dfb from a clean clone (release 1.2: release 1.1 rebuilt and the RESULT_COUNT ECO),1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,SIGNOFF PASS garwolin_vdi: 29 passed; SIGNOFF PASS garwolin_vdi_eco1: 30 passed; every own check passes on both databases; ECO 164 cells in 417 s; power 38.31 mW; exit 0; 2 h 5 min
 40,39_release_1_2.rst,signoff run --release of garwolin_vdi_eco1 on the database of run 39 in the checkout,1.459,,0.025,0,0,0,35635,53.9,2721.6x1360.8,SIGNOFF PASS garwolin_vdi_eco1: 31 passed (release; lock applied; no pending row)
+41,41_grade125_first_runs.rst,sign-off timing of release 1.2's database (run 39) against the 125 MHz grade's constraints,-0.064,,0.025,0,0,0,35635,53.9,2721.6x1360.8,slack failed on 1 endpoint (pix_sop to u_mask_store/u_mask2/enable_q); function group of the grade: test=result_count stops on its watchdog at 8.0 ns
+42,41_grade125_first_runs.rst,grade probes with channels of 150 and 200 um through global route,0.101,,,,0,,,,2721.6x1360.8,150 um: 13 congestion iterations; 200 um: 65 iterations and the wide rule taken off 2 trunks; overflow on wide-rule trunks over the accumulators
+43,41_grade125_first_runs.rst,grade run with tree buffers moved round the macros; global route stopped,0.083,,,,,,,,2721.6x1360.8,GRT-0183 on clknet_5_1_0_core_clk_regs after the rule was taken off clknet_4_0_0_core_clk_regs
+44,41_grade125_first_runs.rst,global route again with trunks across a macro at the default rule (databases of runs 42 and 43),,,,,0,,,,2721.6x1360.8,24 and 26 trunks at the default rule; 7 and 8 iterations; no rule taken off
+45,45_grade125_full_run.rst,grade from synthesis to GDS and three ECO rounds (32fca4d); sign-off and own checks,0.236,,0.046,0,0,0,35468,53.8,2721.6x1360.8,25 passed; electrical failed (u_acc2 A_DOUT[32] 64.04 fF); bench/coverage/mutants/gatesim on test=result_count; own clock spread 0.599 ns failed
+46,45_grade125_full_run.rst,tree and global route again on run 45's placement with tree buffers placed round the macros,0.097,,,,0,,,,2721.6x1360.8,spread at global route 0.371 ns (0.521 in run 45); 7 iterations; no rule taken off
+47,47_release_2_0.rst,make signoff of b3bf015 from a clean clone (release 1.1; the ECO of 1.2; the 125 MHz grade),0.210,,0.045,0,0,0,35431,53.8,2721.6x1360.8,SIGNOFF PASS garwolin_vdi: 29; SIGNOFF PASS garwolin_vdi_eco1: 30 (DEF and netlist as run 39); SIGNOFF OPEN garwolin_vdi_125: 26 passed, open bench; coverage; mutants; gatesim (test=result_count at 8.0 ns); every own check passes on the three databases; power 42.23 mW; spread 0.377 ns; exit 2; 2 h 16 min
+48,47_release_2_0.rst,signoff run --release of garwolin_vdi_125 on the database of run 47 in the checkout,0.210,,0.045,0,0,0,35431,53.8,2721.6x1360.8,SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench; coverage; mutants; gatesim (test=result_count at 8.0 ns; pending rows do not count at a release)

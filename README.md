@@ -7,6 +7,8 @@ moments, and accumulates the seven 36-bit sums of each scan position over up to 
 of a scan line. Results leave on a 64-bit valid-only port, and a 32-bit AHB-Lite slave
 loads the masks and line settings. The block is built on IHP SG13G2 at 105 MHz with
 OpenROAD-flow-scripts and our own floorplan, power grid, scan, clock and rule hooks.
+Release 2.0 adds a 125 MHz speed grade of the same function in the same footprint
+(`runs/grade125.png`); it is not signed off, for the reason given below.
 
 ![Routed layout of run 34](runs/34_routed.png)
 
@@ -28,6 +30,109 @@ hand-off views and what the chip must keep. `doc/design_review.rst` lists the fa
 found in the plan and the test or run that covers each.
 
 ## Targets and measured results
+
+### Release 2.0: the 125 MHz grade
+
+Release 2.0 is a speed grade of release 1.2 at 125 MHz (8.0 ns), a new implementation of
+release 1.2's function from synthesis to GDS in the same outline, with the same pins,
+pin order and rules (`grade125/`, `signoff/garwolin_vdi_125.toml`). **It is not signed
+off.** Sign-off of the grade gives `SIGNOFF OPEN garwolin_vdi_125: 26 passed; open:
+bench, coverage, mutants, gatesim`. Every open item is the same bench run: the locked
+bench's `test=result_count` cannot finish at exactly 8.0 ns (design review row G7, listed
+in `tb/pending`). Its clear sweep waits for an `ahb_hclk` edge 2.0 to 3.0 ns after a
+`core_clk` edge, and with a 20 ns and an 8.0 ns clock the edges keep two phases, 1.37
+and 5.37 ns, so the run ends on its watchdog. On the same RTL it passes at 7.98 and
+8.02 ns (`make grade-bench-periods`), and the other eleven runs pass on the RTL and on
+both netlists. Coverage and mutants need every run to pass, so the grade has none of its
+own. Its RTL is release 1.2's patched copy without a change, which had 100% of lines and
+branches and caught 27 of 30 and 20 of 20 mutants in run 39. The bench is locked, so
+mending the sweep lies outside the project. Every other check passes, layout and timing
+included, and so does every own check.
+
+Run 47 is `make signoff` of commit b3bf015 in a clean clone beside the lock, with an
+empty `build/` (2 h 16 min (8,140 s)). It rebuilt release 1.1 (`SIGNOFF PASS garwolin_vdi: 29
+passed`, final DEF and netlist byte for byte those of runs 34 and 39), the ECO of release
+1.2 (`SIGNOFF PASS garwolin_vdi_eco1: 30 passed`, DEF and netlist byte for byte those of run 39) and the grade, and exited with status
+2, since the grade's verdict is OPEN and `make signoff` counts only SIGNOFF PASS. Run
+48 is `signoff run signoff/garwolin_vdi_125.toml --release --record` in the checkout on
+run 47's database: `SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench, coverage, mutants, gatesim`, since pending rows do not count at a release. Lock, record and goals passed.
+
+| target | required | release 2.0 (run 47) | release 1.2 (run 39) | state |
+|---|---|---|---|---|
+| core clock, setup at slow corner with OCV | 125 MHz (8.0 ns), uncertainty 0.3 ns | worst +0.210 ns (func), +0.745 ns (shift) | 105 MHz: +1.459 ns | met |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.045 ns at fast | +0.025 ns | met |
+| pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | met |
+| crossings and `core_rst_n` | bounded at 8.0 ns | met | 9.5 ns, met | met |
+| registers on port paths near the mean arrival | 0.5 ns | 0.179 ns at slow | 0.148 ns | met |
+| slew, load and fanout | Liberty limits | met | met | met |
+| throughput | one pattern per 2,048 cycles (about 61,000 patterns/s) | 2,048 | 2,048 | met |
+| result latency | at most 14 cycles | 12 (96 ns) | 12 | met |
+| bench at the grade's period | every locked run passes | 15 of 16 runs on RTL, 22 of 24 on the netlists; `test=result_count` stops on the sweep's wait | all pass | **open** (G7) |
+| coverage, mutants | 90%; sign-off's bars | not measured on the grade; its unchanged RTL had 100%, 27 of 30, 20 of 20 in run 39 | 100%, 27/30, 20/20 | **open** (G7) |
+| equivalence with the grade's RTL | proved | proved against the grade's synthesis, and against the RTL | proved | met |
+| frozen ports, pins, pin order, outline against release 1.2 | unchanged | unchanged | - | met |
+| power at the workload's activity | at most 47.0 mW | 42.23 mW, clock network 16.38 mW (38.8%) | 38.31 mW, clock 14.87 mW (38.8%) | met |
+| placed cells | about 31,000 | 35,431 | 35,635 | as release 1.2 |
+| utilisation, routed | 50% at RTL freeze | 53.8% | 53.9% | met |
+| die area | 3,912,164 um2 | 3,912,163.9 um2 | the same | met |
+| static IR drop | 3% per rail | 0.22% (2.66 mV) | 0.21% | met |
+| DRC and LVS | clean | clean | clean | met |
+| global route at the first attempt | no retry | 7 congestion iterations, no wide rule taken off, 0 overflow | 26 iterations | met |
+| placed timing before detailed route | within about -0.4 ns | +0.100 ns at slow after the tree (placement estimate); -0.239 ns at global route before repair, +0.097 ns after | - | met |
+| `core_clk` insertion spread at slow | at most 0.5 ns | 0.377 ns | 0.357 ns | met |
+| SRAM clock lead at slow | 0.9 to 1.2 ns | 0.992 to 1.118 ns | 1.029 to 1.066 ns | met |
+| clock trunks, padding, reserved tracks, TopMetal2, TM2.bR | 0 | 0 | 0 | met |
+| scan shift, eight chains within 10% | every chain shifts | 4 x 465 and 4 x 464 flops, all shift, 3,716 scan flops in chains | 478 max | met |
+| four-state reset, floorplan and scan targets | pass | pass | pass | met |
+| views, integration trial at 125 MHz | pass | pass; pixel setup +0.854 ns, result setup +1.591 ns at slow, hold +0.193 and +0.142 ns at fast | pass | met |
+| LEF pins and size, pin order, outline | equal to release 1.2's | equal | - | met |
+| ECO rounds | skip a round with nothing to fix | round 1 changed 10 cells (5 of them buffers at SRAM outputs) and 52 nets in 769 s; rounds 2 and 3 changed nothing and ended after their repair step, 562 s for both | 3 full rounds | met |
+
+Worst paths of the grade (sign-off's reports, `eco/result_count/worst_paths.py`):
+
+| mode | check | run | slack (ns) | corner | start | end |
+|---|---|---|---|---|---|---|
+| func | setup | release 1.2 | +1.459 | slow_1p08V_125C | `pix_sop` | `u_mask_store/u_mask2/enable_q$_DFF_P_` |
+| func | setup | release 2.0 | +0.210 | slow_1p08V_125C | `pix_sop` | `u_mask_store/u_mask3/enable_q$_DFF_P_` |
+| func | hold | release 1.2 | +0.025 | fast_1p32V_m40C | `u_accumulator/gen_capture[1].capture_q[39]$_DFF_P_` | `u_accumulator/u_acc1/address_q[5]$_DFF_P_` |
+| func | hold | release 2.0 | +0.045 | fast_1p32V_m40C | `u_accumulator/prefetch_q[173]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[51]$_DFF_P_` |
+| shift | setup | release 1.2 | +2.107 | slow_1p08V_125C | `core_rst_n` | `u_mask_store/gen_weight[1].weight_q[13]$_DFF_P_` |
+| shift | setup | release 2.0 | +0.745 | slow_1p08V_125C | `core_rst_n` | `u_regs/count_q[3][2]$_SDFFCE_PN0P_` |
+| shift | hold | release 1.2 | +0.025 | fast_1p32V_m40C | `u_accumulator/gen_capture[1].capture_q[39]$_DFF_P_` | `u_accumulator/u_acc1/address_q[5]$_DFF_P_` |
+| shift | hold | release 2.0 | +0.045 | fast_1p32V_m40C | `u_accumulator/prefetch_q[173]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[51]$_DFF_P_` |
+
+Failing path groups at 8.0 ns (`grade125/path_groups.tcl` on each database's sign-off
+extraction, setup at slow):
+
+| path group | release 1.2 at 8.0 ns: endpoints, failing, worst | release 2.0: endpoints, failing, worst | worst path of release 2.0 |
+|---|---|---|---|
+| pixel input | 185, 1, -0.064 ns | 185, 0, +0.210 ns | `pix_sop` to `u_mask_store/u_mask3/enable_q$_DFF_P_/D` |
+| result output | 75, 0, +1.675 ns | 75, 0, +1.571 ns | `u_result_out/res_beat[1]$_DFF_P_/Q` to `res_beat[1]` |
+| reset bound | 40, 0, +5.034 ns | 40, 0, +5.071 ns | `core_rst_n` to `u_reset_sync/u_sync/stage1_q$_DFF_P_/D` |
+| AHB ports | 83, 0, +8.354 ns | 83, 0, +8.703 ns | `ahb_hsel` to `u_ahb_slave/host_address[9]$_DFFE_PP_/D` |
+| scan ports | 10, 0, +4.821 ns | 10, 0, +4.920 ns | `u_mask_store/u_mask2/data_q[23]$_DFF_P_/Q` to `scan_out[7]` |
+| crossings | 85, 0, +4.590 ns | 85, 0, +3.829 ns | `u_reset_sync/u_sync/sync_out$_DFF_P_/Q` to `u_cdc/u_core_reset_sync/stage1_q$_DFF_P_/D` |
+| mask SRAM reads | 256, 0, +0.485 ns | 256, 0, +0.505 ns | `u_mask_store/u_mask1/u_macro/A_DOUT[62]` to `u_mask_store/capture_q[1][62]$_DFF_P_/D` |
+| SRAM inputs | 856, 0, +4.245 ns | 856, 0, +3.996 ns | `u_mask_store/u_mask3/enable_q$_DFF_P_/Q` to `u_mask_store/u_mask3/u_macro/A_MEN` |
+| accumulator | 2317, 0, +1.039 ns | 2232, 0, +1.363 ns | `gen_sum[5].u_sum/total[1]$_DFF_P_/Q` to `u_accumulator/sat_event$_SDFF_PN0_/D` |
+| running sum | 436, 0, +2.491 ns | 447, 0, +2.339 ns | `u_moments/moment_x[1]$_DFF_P_/Q` to `gen_sum[5].u_sum/total[34]$_DFF_P_/D` |
+| other | 4232, 0, +0.381 ns | 4306, 0, +0.856 ns | `u_pixel_in/pixel_e4[27]$_DFF_P_/Q` to `u_moments/lever_e5[15]$_DFF_P_/D` |
+
+Placed cells by kind (`grade125/cells_by_kind.py`):
+
+| kind | release 1.2 (run 47) | release 2.0 (run 47) |
+|---|---|---|
+| scan flops | 3,716 | 3,716 |
+| other flops and latches (synchronisers, lockup latch) | 293 | 235 |
+| clock gates | 60 | 60 |
+| clock tree buffers and inverters | 1,154 | 1,114 |
+| tie cells | 1,480 | 1,466 |
+| antenna diodes | 391 | 301 |
+| other buffers and inverters (repair, pin and zone buffers) | 7,015 | 7,080 |
+| logic | 21,526 | 21,459 |
+| standard cells, fill and taps aside | 35,635 | 35,431 |
+
+### Release 1.2
 
 Release 1.2 is signed off, with every target met. Run 39 is `make signoff` of commit
 ce30dfb in a clean clone beside the lock, with an empty `build/`. It rebuilt release 1.1
@@ -133,6 +238,43 @@ reset that cuts a record short let `res_beat`, `res_pos` and `res_data` take the
 beat while `res_valid` fell. Release 1.2 keeps the last beat, with one AND gate in
 front of the result port's clock gate.
 
+## Release 2.0
+
+Release 2.0 is the 125 MHz grade of release 1.2, from commit b3bf015 (run 47). Its files
+are in `grade125/`: `copy.sh` makes the design from release 1.2's patched copy with
+`core_clk` at 8.0 ns, `constraints.sh` writes its SDC from release 1.x's, `config.mk`
+holds the flow settings that differ, and `signoff/garwolin_vdi_125.toml` its sign-off with
+a `[frozen]` table on release 1.2's final database (ports, pins, pin order, outline). The
+RTL is release 1.2's without a change: timing of release 1.2's own database at 8.0 ns
+failed on one endpoint by 0.064 ns, a sizing fault that repair at the new period removes
+(run 41). `make grade-eco` builds it at 7 threads, and `make signoff` builds it beside
+release 1.1 and signs off all three configurations. What changed against release 1.x, and
+why, is in the plan (section Speed grade 125 MHz):
+
+- Trunks whose driver and a load lie on opposite sides of a macro take the default rule in
+  global routing. Global route passed at the first attempt in runs 44 to 47 with 7 or 8
+  congestion iterations (release 1.1: 26, and GRT-0183 in runs 25 and 28). The cause
+  was not overflow at the channel mouths, which used at most half of their tracks
+  (`grade125/mouth_usage.py`), so the floorplan stays as in release 1.x.
+- Tree buffers whose wires go round a macro move to the side where those wires are
+  shortest (14 buffers). The spread fell from 0.599 ns (run 45) to 0.377 ns.
+- The ECO rounds judge SRAM outputs 2% below their load limit, and a round that changes
+  nothing ends after its repair step.
+
+Records: `runs/41_grade125_first_runs.rst` (runs 41 to 44),
+`runs/45_grade125_full_run.rst` (runs 45 and 46) and `runs/47_release_2_0.rst` (runs 47
+and 48). Design review rows G1 to G8 are in `doc/design_review.rst`.
+
+Weaknesses and open items of release 2.0:
+
+- The locked bench's `test=result_count` cannot run at exactly 8.0 ns (row G7). Bench,
+  gatesim, coverage and mutants of the grade stay open in `tb/pending`, and the grade is
+  not signed off. `make signoff` therefore exits with status 2, and `--release` fails.
+  A bench whose sweep steps its own phase, or a period a little off 8.0 ns, would pass on
+  the same RTL; both are outside the project while the bench is locked.
+- The SRAM lead window stays at 0.9 to 1.2 ns. A longer lead would add read slack and
+  hold margin at the macro inputs (row G1); the mask read keeps +0.505 ns at slow.
+
 ## Release 1.2
 
 Release 1.2 is commit ce30dfb (tag `v1.2`), release 1.1 with the RESULT_COUNT register
@@ -219,9 +361,14 @@ a constraint that matches nothing, an illegal macro or an unconnected supply), t
 floorplan and scan target check with its damaged-floorplan counterpart,
 `signoff run --early` on the placed database, the padding and reserved-track
 measurements, the four-state reset check, the scan shift simulation and the ECO's
-Liberty copy, each of our own checks also on a damaged input that it must reject. CI
-calls it from `.ci/run`; it took 17 minutes (1,017 s, 12 passed) in a clean clone of
-commit 16367d8 with an empty HOME.
+Liberty copy, each of our own checks also on a damaged input that it must reject. For the
+125 MHz grade it makes the grade's design, runs `signoff` on its lock and design, the
+locked bench's `test=result_count` at 7.98 and 8.02 ns with its damaged copy
+(`make grade-bench-periods`), the grade's synthesis and `signoff run --early` on its
+synthesized netlist. CI leaves to `make signoff` the grade's bench, coverage and mutants
+(which the open bench run stops), its layout and everything after synthesis. CI calls it
+from `.ci/run`; it took 17 minutes (998 s, 17 passed) in a clean clone of commit d935af2
+with an empty HOME, which has every CI step of the release commit b3bf015.
 
 ## Tools
 
@@ -243,6 +390,7 @@ The project needs these installed tools:
 | `model/` | reference model (Python) |
 | `tests/cases/` | generated test vectors with their generator, and inputs of our own checks |
 | `eco/result_count/` | release 1.2: the RTL, model, bench and case patches, the ECO's added logic and its session |
+| `grade125/` | release 2.0, the 125 MHz grade: design copy, SDC generator and SDC, flow settings, path-group, mouth and cell measurements, bench at drifting periods |
 | `flow/` | ORFS configuration, SDC by mode, hooks |
 | `rules/` | the chip's manufacturability rules, applied at build time |
 | `checks/` | our own checks: floorplan and scan targets, four-state reset, scan shift, rule measurements |
@@ -256,11 +404,14 @@ The project needs these installed tools:
 |---|---|
 | `make synth`, `make floorplan`, `make place`, `make route`, `make gds` | flow stages, each saving its database under `build/flow` |
 | `make eco` | the three ECO rounds on the routed database (variants `eco1`, `eco2`, `eco`) |
-| `make signoff` | rebuilds release 1.1 to GDS and its ECO rounds, runs its full sign-off with `--record`, our own checks, the views and the integration trial, and then the same for the RESULT_COUNT ECO of release 1.2 (`make signoff-eco`) |
+| `make signoff` | rebuilds release 1.1 to GDS with its ECO rounds and the RESULT_COUNT ECO of release 1.2, and beside them the 125 MHz grade; then signs off all three with `--record`, with our own checks, views and trials, and exits 0 only on SIGNOFF PASS for each |
 | `make views`, `make integration` | the hand-off views of the final database and the integration trial on them |
 | `make eco-design`, `make eco-synth` | release 1.2: the patched copy of the design under `build/result_count/design`, and its synthesis with the flow's settings |
 | `make eco-result-count` | release 1.2: the RESULT_COUNT ECO on release 1.1's final database, each step timed (`build/result_count/steps.tsv`) |
 | `make signoff-eco` | release 1.2: sign-off of `signoff/garwolin_vdi_eco1.toml` with `--record`, the worst paths before and after, our own checks, views, integration trial and the comparison with release 1.1's views |
 | `make own-checks-eco`, `make views-eco`, `make integration-eco`, `make compare-views` | the release 1.2 steps of `make signoff-eco` one by one |
 | `make picture-eco` | the register block's corner of the ECO's database, with the added cells highlighted |
+| `make grade-eco` | release 2.0: the 125 MHz grade from synthesis to GDS and its ECO rounds, at 7 threads (variants `grade125` to `grade125_eco`) |
+| `make signoff-grade-checks` | release 2.0: sign-off of `signoff/garwolin_vdi_125.toml`, own checks, views, trial at 8.0 ns, the bench at 7.98 and 8.02 ns, the comparison with release 1.2's views, path groups, worst paths and cells by kind |
+| `make picture-grade` | the grade's routed layout (`runs/grade125.png`) |
 | `make ci` | the landing checks |
