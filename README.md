@@ -50,11 +50,11 @@ mending the sweep lies outside the project. Every other check passes, layout and
 included, and so does every own check.
 
 Run 47 is `make signoff` of commit b3bf015 in a clean clone beside the lock, with an
-empty `build/` (2 h 16 min (8,140 s)). It rebuilt release 1.1 (`SIGNOFF PASS garwolin_vdi: 29
+empty `build/` (2 h 16 min, 8,140 s). It rebuilt release 1.1 (`SIGNOFF PASS garwolin_vdi: 29
 passed`, final DEF and netlist byte for byte those of runs 34 and 39), the ECO of release
 1.2 (`SIGNOFF PASS garwolin_vdi_eco1: 30 passed`, DEF and netlist byte for byte those of run 39) and the grade, and exited with status
 2, since the grade's verdict is OPEN and `make signoff` counts only SIGNOFF PASS. Run
-48 is `signoff run signoff/garwolin_vdi_125.toml --release --record` in the checkout on
+48 is `signoff run signoff/garwolin_vdi_125.toml --release` in the checkout on
 run 47's database: `SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench, coverage, mutants, gatesim`, since pending rows do not count at a release. Lock, record and goals passed.
 
 | target | required | release 2.0 (run 47) | release 1.2 (run 39) | state |
