@@ -367,8 +367,8 @@ locked bench's `test=result_count` at 7.98 and 8.02 ns with its damaged copy
 (`make grade-bench-periods`), the grade's synthesis and `signoff run --early` on its
 synthesized netlist. CI leaves to `make signoff` the grade's bench, coverage and mutants
 (which the open bench run stops), its layout and everything after synthesis. CI calls it
-from `.ci/run`; it took 17 minutes (998 s, 17 passed) in a clean clone of commit d935af2
-with an empty HOME, which has every CI step of the release commit b3bf015.
+from `.ci/run`; it took 22 minutes (1,293 s, 17 passed) in a clean clone of commit 1996cf8
+with an empty HOME, and 17 minutes (998 s) on d935af2, which has the same steps.
 
 ## Tools
 
