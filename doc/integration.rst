@@ -311,8 +311,8 @@ minimum length, is given in *Garwolin-VDI interface*, section Resets.
      - The AHB slave, which returns to idle with ``ahb_hreadyout`` high. The core registers are kept, and an access that the core had already taken completes there.
 
 ``core_rst_n`` may be asserted and released at any time, with no relation to
-``core_clk``. It passes a two-stage synchroniser, so its effects appear two
-``core_clk`` cycles after the pin changes. ``ahb_hresetn`` is asserted
+``core_clk``. It passes a two-stage synchroniser; *Garwolin-VDI interface*,
+section Resets, gives the ``core_clk`` edge at which the core acts. ``ahb_hresetn`` is asserted
 asynchronously and released synchronously to ``ahb_hclk``, as AMBA defines it,
 and resets the AHB slave's flops directly.
 
@@ -399,11 +399,11 @@ AHB address map
 
 The slave decodes ``ahb_haddr[15:0]``, so the chip's decoder gives the block a
 64 KB window and asserts ``ahb_hsel`` for that window alone. The registers sit
-at the bottom of the window and the mask window fills its upper half. Other
+at the bottom of the window and the mask window fills its upper half. Unmapped
 addresses, sizes other than 32 bits and unaligned addresses get a two-cycle
-ERROR. Every served access has wait states while it crosses into the core
-domain. The address map, the registers and the access rules are given in
-*Garwolin-VDI interface*, section AHB-Lite slave.
+ERROR without wait states. Every served access has wait states while it crosses
+into the core domain. The address map, the registers, the wait states and the
+access rules are given in *Garwolin-VDI interface*, section AHB-Lite slave.
 
 Scan chains
 -----------

@@ -174,6 +174,11 @@ Each position has one 256-bit accumulator record and one started bit. The last p
    * - a pattern of the last pass at ``x`` closes
      - cleared (for ``PASSES = 1`` pass 0 is the last pass)
 
+The stream carries no line number, so software starts each line by setting ``ENABLE``
+from 0 to 1, which clears every started bit. With ``ENABLE`` left set the started bits
+carry over, and a later pass at a position whose last pass did not close adds to the
+earlier line's record.
+
 Events are applied in the order of the beats that cause them. A closing pattern uses
 the started bit as it stood when the pattern opened, and the stored record as written
 by every earlier closed pattern.
@@ -255,11 +260,45 @@ outputs take the next beat's values in the cycle in which ``res_valid`` falls. R
 AHB-Lite slave
 --------------
 
-Only single 32-bit accesses (``ahb_hsize = 3'b010``) to word-aligned addresses are
-served. Any other size or alignment gets a two-cycle ERROR response and no effect. Every
-served access crosses into the core domain, so the data phase has wait states
-(``ahb_hreadyout`` low) until the core has answered, typically 4 to 6 ``ahb_hclk``
-cycles. IDLE and BUSY transfers get a zero-wait OKAY.
+Only 32-bit accesses (``ahb_hsize = 3'b010``) to word-aligned addresses are served.
+SEQ transfers are served like NONSEQ, so a burst is served beat by beat. Any other size
+or alignment, and any unmapped address, gets a two-cycle ERROR response without wait
+states and no effect, and does not set ACCESS_ERROR. IDLE and BUSY transfers get a
+zero-wait OKAY.
+
+Every served access crosses into the core domain, so the data phase has wait states
+(``ahb_hreadyout`` low) until the core has answered. The slave raises its request in the
+second cycle of the data phase, once the handshake of the previous access has returned
+to zero. The request passes two ``core_clk`` stages, the core answers two ``core_clk``
+cycles after taking it for a register and six for the mask window (SRAM pin registers,
+macro and capture), and the acknowledge passes two ``ahb_hclk`` stages. An access that
+follows the previous one with fewer than three idle cycles between them waits for the
+request and the acknowledge to fall through both synchronisers first. The table gives
+the wait states of each kind of access at ``ahb_hclk`` = 50 MHz. The maximum allows one
+more cycle at each synchroniser whose first stage samples its input as it changes.
+
+.. list-table:: Wait states of a served access, ``ahb_hclk`` cycles
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - access
+     - ``core_clk`` 105 MHz, typical (maximum)
+     - ``core_clk`` 125 MHz, typical (maximum)
+   * - register, three or more idle cycles before
+     - 5 to 6 (7)
+     - 5 (7)
+   * - register, back to back (a burst)
+     - 7 to 8 (10)
+     - 6 to 7 (10)
+   * - mask window, three or more idle cycles before
+     - 7 to 8 (9)
+     - 7 (8)
+   * - mask window, back to back (a burst)
+     - 9 to 10 (12)
+     - 8 to 9 (11)
+
+Reads and writes take the same time. An access that the core answers with ERROR has the
+wait states of a register access and then the two-cycle ERROR response.
 
 ``ahb_hrdata`` holds its value through wait states and between transfers. It changes
 only in the last cycle of an OKAY data phase or the first cycle of an ERROR response,
@@ -336,7 +375,7 @@ Registers
      - SAT_COUNT
      - RO, write clears
      - 0
-     - bits 15:0, records in which an add saturated, saturating
+     - bits 15:0, closing patterns whose add saturated at least one sum, saturating
    * - ``0x20``
      - RESULT_COUNT (release 1.2)
      - RO, write clears
@@ -346,7 +385,9 @@ Registers
 Unused register bits read 0 and ignore writes. BUSY is set while a closed pattern is
 still in the pipeline, its accumulator update or its result output. A pattern dropped
 for its tag also sets BUSY while its last beat passes the pipeline. An open pattern
-does not set BUSY. A sticky STATUS bit is set whenever its counter would increment,
+does not set BUSY. Counting as edge 0 the ``core_clk`` edge that samples beat 2047 on the
+pins, BUSY is set after edges 0 to 11 and clear from edge 12, at which result beat 3 is
+sampled. A sticky STATUS bit is set whenever its counter would increment,
 including when the counter has saturated. An event in the same cycle as a write that
 clears its counter or sticky bit is kept, so the counter reads 1 and the bit stays set. ACCESS_ERROR is set by every access that the
 core answers with ERROR.
@@ -364,7 +405,8 @@ Mask window
 
 Pixel ``n`` (0 to 16,383, raster order) has a 16-bit weight entry at byte address
 ``0x8000 + 2n``. Word ``w`` holds pixel ``2w`` in bits 15:0 and pixel ``2w+1`` in bits
-31:16. In each entry, mask ``m`` is the signed nibble at bits ``4m+3:4m``. Mask
+31:16. In each entry, mask ``m`` is the signed nibble at bits ``4m+3:4m``. With
+``NUM_MASKS = 3`` each entry keeps and returns all 16 bits, and nibble 3 is not used. Mask
 contents are undefined at power-up and are kept through either reset.
 
 Access rules
@@ -403,7 +445,9 @@ is in reset.
 
 ``core_rst_n`` is synchronised to ``core_clk`` by two stages, on both edges. The core
 logic is reset synchronously from the synchronised signal, so every core effect of the
-reset, and of its release, appears two ``core_clk`` cycles after the pin changes.
+reset, and of its release, appears at the third rising edge of ``core_clk`` after the pin
+changes (the fourth where the change falls in the first stage's sampling window), or at
+the first with ``test_mode`` high.
 ``test_mode`` bypasses the synchroniser. ``ahb_hresetn`` resets the ``ahb_hclk`` flops
 directly.
 
@@ -414,9 +458,9 @@ directly.
    * - case
      - outcome
    * - core reset, pixel side
-     - Within three cycles of ``core_rst_n`` falling, ``res_valid`` is low, the open pattern and the pipeline are discarded, and beats are ignored until the release has passed the synchroniser. A result in progress is cut short. Counters, LINE, MASK_ENABLE, CTRL and the started bits return to their reset values. Mask contents and accumulator records are kept, but the cleared started bits make a later pass ignore the records.
+     - From the third rising edge of ``core_clk`` after ``core_rst_n`` falls (see above), ``res_valid`` is low, the open pattern and the pipeline are discarded, and beats are ignored until the release has passed the synchroniser. A result in progress is cut short. Counters, LINE, MASK_ENABLE, CTRL and the started bits return to their reset values. Mask contents and accumulator records are kept, but the cleared started bits make a later pass ignore the records.
    * - core reset, AHB side
-     - The slave sees the core reset within three ``ahb_hclk`` cycles. A pending access then ends with ERROR, and its request is withdrawn before the core leaves reset, so it is never carried out afterwards. New accesses get ERROR until the slave sees the release, at most three ``ahb_hclk`` cycles after the core's own release.
+     - The slave sees the core reset within three ``ahb_hclk`` cycles of the core's own reset, which is at most two ``core_clk`` and three ``ahb_hclk`` cycles after ``core_rst_n`` falls. A pending access then ends with ERROR, and its request is withdrawn before the core leaves reset, so it is never carried out afterwards. It may have been carried out before the reset took effect, so software repeats a mask-window write that ends this way. New accesses get ERROR until the slave sees the release, at most three ``ahb_hclk`` cycles after the core's own release.
    * - AHB reset
      - The slave returns to idle with ``ahb_hreadyout`` high. An access that the core had already taken completes in the core, and its answer is dropped. The core ignores the request line while it sees ``ahb_hresetn`` low.
    * - both resets together
@@ -446,9 +490,11 @@ held open. ``scan_en`` selects shift in the scan flops that the flow inserts. Bo
 clocks are driven at 25 MHz from the tester in shift mode.
 
 Because every gated register loads in every cycle, a pattern streamed with ``test_mode``
-high also sums whatever its idle cycles carry, and its record is not defined. The mask
-and intensity paths still load in the same cycles, so when mask ``m`` has the same
-weight ``w_m`` at every pixel, its sum is ``w_m`` times ``I``.
+high also sums whatever its idle cycles carry, the result port does not hold its last
+beat while ``res_valid`` is low, and the record is not defined. When mask ``m`` has the
+same weight ``w_m`` at every pixel, ``pix_data`` is zero in idle cycles and each
+``pix_sop`` comes at least three cycles after the previous pattern's last beat, ``S_m``
+is ``w_m`` times ``I``, also over passes.
 
 Speed grades
 ------------

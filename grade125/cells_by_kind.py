@@ -14,10 +14,12 @@ KINDS = [
     ("fill and taps", lambda inst, master: master.getType() in ("CORE_SPACER", "CORE_WELLTAP")
      or re.match(r"sg13g2_(fill|decap)", master.getName())),
     ("scan flops", lambda inst, master: master.getName().startswith("sg13g2_sdf")),
+    # The delay cells (sg13g2_dlygate*) are tested before the latches, whose
+    # names also begin with sg13g2_dl.
+    ("hold and delay cells", lambda inst, master: master.getName().startswith("sg13g2_dlygate")),
     ("other flops and latches", lambda inst, master: re.match(r"sg13g2_(df|dl)", master.getName())),
     ("clock gates", lambda inst, master: "lgcp" in master.getName()),
     ("clock tree buffers and inverters", lambda inst, master: clock_driver(inst)),
-    ("hold and delay cells", lambda inst, master: master.getName().startswith("sg13g2_dlygate")),
     ("tie cells", lambda inst, master: master.getName().startswith("sg13g2_tie")),
     ("antenna diodes", lambda inst, master: master.getName().startswith("sg13g2_antenna")),
     ("other buffers and inverters", lambda inst, master: re.match(r"sg13g2_(buf|inv)_", master.getName())),
