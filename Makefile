@@ -54,14 +54,17 @@ gds: route
 # ECO on the routed database in three rounds, each timed with sign-off's
 # extraction of its input. The last round's variant ends the flow.
 ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco
+# Release 1.1's rounds pick the trunks to route again as release 1.1 was built
+# (flow/hooks/trunk_rule.tcl).
+RELEASE_1_1_ROUND = WORK_HOME=$(WORK_HOME) VDI_TRUNKS_AS_RELEASE_1_1=1 flow/eco/round.sh
 eco1: gds
-	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(RESULTS) eco1
+	$(RELEASE_1_1_ROUND) $(RESULTS) eco1
 
 eco2: eco1
-	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco1 eco2
+	$(RELEASE_1_1_ROUND) $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco1 eco2
 
 eco: eco2
-	WORK_HOME=$(WORK_HOME) flow/eco/round.sh $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
+	$(RELEASE_1_1_ROUND) $(WORK_HOME)/results/ihp-sg13g2/garwolin_vdi/eco2 eco
 
 # The grade builds beside release 1.1 (7 and 8 threads). Once release 1.2's
 # ECO is built, release 1.x's checks run beside the grade's sign-off, own

@@ -52,6 +52,12 @@ VDI_OUTLINE := $(shell awk -v height=$(VDI_CORE_HEIGHT) 'BEGIN { \
 export CORE_AREA := $(wordlist 1,4,$(VDI_OUTLINE))
 export DIE_AREA  := 0 0 $(wordlist 5,6,$(VDI_OUTLINE))
 
+# CLOCK TRUNKS
+# Release 1.1's stages and ECO rounds classify tree nets as release 1.1 was
+# built (flow/hooks/trunk_rule.tcl), so that its database, the start of
+# release 1.2's ECO, is rebuilt as the chip holds it.
+export VDI_TRUNKS_AS_RELEASE_1_1 = 1
+
 export MAKE_TRACKS         = flow/hooks/make_tracks.tcl
 export FOOTPRINT_TCL       = flow/hooks/pins.tcl
 export VDI_PIN_ORDER       = doc/pin_order

@@ -19,6 +19,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 8000
 # SCAN
 export VDI_SCAN_CHAINS = build/grade125/scan/chains.tsv
 
+# CLOCK TRUNKS
+# The grade is laid out anew, so it takes the trunk rule as the requirements
+# give it: a tree net that also drives register or macro clock pins is a trunk.
+export VDI_TRUNKS_AS_RELEASE_1_1 = 0
+
 # CLOCK TREE AND GLOBAL ROUTE
 # Tree buffers whose wires go round a macro move to the side where those wires
 # are shortest, and trunks whose driver and a load still lie on opposite sides

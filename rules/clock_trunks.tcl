@@ -1,31 +1,32 @@
 # CLOCK TRUNKS
-# A trunk net runs from the clock root through the buffer levels and ends on
-# buffers or clock gates only. A leaf net reaches a flop, a latch or a macro
-# clock pin. Trunks route on Metal4 and Metal5, leaves on any layer. The
-# global router applies the clock layer range to nets of type CLOCK, so leaves
-# are given type SIGNAL.
+# A trunk net runs from the clock root to the last buffer level: it drives at
+# least one buffer, inverter or clock gate of the next tree level, also where
+# it drives flop, latch or macro clock pins as well. A leaf net drives clock
+# pins only. Trunks route on Metal4 and Metal5 and land on every pin, register
+# pins included, by a via stack; leaves route on any layer. The global router
+# applies the clock layer range to nets of type CLOCK, so leaves are given
+# type SIGNAL.
 namespace eval clock_trunks {}
 
-proc clock_trunks::is_trunk {net} {
-    set loads 0
-    foreach pin [$net getITerms] {
-        if {![$pin isInputSignal]} {
-            continue
-        }
-        set master [[$pin getInst] getMaster]
-        if {[$master isBlock]} {
-            return 0
-        }
-        set lib_cell [lindex [get_lib_cells -quiet [$master getName]] 0]
-        if {$lib_cell eq ""} {
-            return 0
-        }
-        if {![$lib_cell is_buffer] && ![$lib_cell is_inverter] && ![string match *lgcp* [$master getName]]} {
-            return 0
-        }
-        incr loads
+proc clock_trunks::is_tree_load {pin} {
+    set master [[$pin getInst] getMaster]
+    if {[$master isBlock]} {
+        return 0
     }
-    return [expr {$loads > 0}]
+    set lib_cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+    if {$lib_cell eq ""} {
+        return 0
+    }
+    return [expr {[$lib_cell is_buffer] || [$lib_cell is_inverter] || [string match *lgcp* [$master getName]]}]
+}
+
+proc clock_trunks::is_trunk {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [is_tree_load $pin]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Returns the trunk nets, after marking leaves as signal nets.
@@ -169,8 +170,9 @@ proc clock_trunks::apply {} {
 # A trunk lands on its pins by via stacks, which need a free Metal4 track over
 # the pin. Where a supply strap, a reserved track or another trunk pin's
 # column sits there, the router jogs on Metal3 to the next free track (937
-# shapes in run 13). Each tree cell whose trunk pins have no free track moves
-# along its row to the nearest free place where they all have one.
+# shapes in run 13). Each cell whose trunk pins have no free track, a tree cell
+# or a register on a trunk, moves along its row to the nearest free place where
+# they all have one.
 namespace eval clock_trunks {
     variable moved_names {}
     variable column_gap 6.0      ;# um between two trunk pins on one track
@@ -457,7 +459,7 @@ proc clock_trunks::align_pins {padded_masters {displace 0}} {
         lappend moved_names $name
     }
     set left [expr {[llength $stuck] - [llength $moved_names]}]
-    puts "Clock trunks: [dict size $cell_pins] tree cells, [llength $stuck] without a free track over a trunk pin, [llength $moved_names] moved, $left left"
+    puts "Clock trunks: [dict size $cell_pins] cells with trunk pins, [llength $stuck] without a free track over a trunk pin, [llength $moved_names] moved, $left left"
     if {$displace && $left} {
         displace_cells $cell_pins $stuck [array get spans] [array get rows] $padded
         set left [expr {[llength $stuck] - [llength $moved_names]}]
@@ -468,8 +470,9 @@ proc clock_trunks::align_pins {padded_masters {displace 0}} {
 # SECOND PASS
 # In a full row a stuck cell finds no free place within search_sites (155 of
 # 604 in run 17). At the tree stage it goes to the nearest place within
-# far_sites whose tracks are free, over cells that are not tree cells, and the
-# detailed placer then moves those aside while every tree cell stays locked.
+# far_sites whose tracks are free, over cells without a trunk pin, and the
+# detailed placer then moves those aside while every cell with a trunk pin stays
+# locked.
 proc clock_trunks::displace_cells {cell_pins stuck spans_list rows_list padded} {
     variable moved_names
     variable pitch

@@ -252,7 +252,7 @@ def inside(box, window):
     return box[0] >= window[0] and box[1] >= window[1] and box[2] <= window[2] and box[3] <= window[3]
 
 
-def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None):
+def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None, mixed_as_leaves=False):
     rule = Rule("clock trunks")
     failing = set()
     metal_order = [layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"]
@@ -272,10 +272,15 @@ def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None):
 
     ports = clock_ports(sdc_paths)
     nets = clock_network(block, design, ports)
-    # A net that also drives register or macro clock pins is at the last
-    # buffer level, so it is judged as a leaf. Those nets are listed.
-    trunks = [entry for entry in nets.values() if entry[1] and not entry[2]]
+    # Every net that drives a buffer, inverter or clock gate of the next tree
+    # level lies between the root and the last buffer level, so it is a trunk,
+    # also where it drives register or macro clock pins as well. Its landings
+    # on those pins are via stacks, as on tree cells.
     mixed = sorted(entry[0].getName() for entry in nets.values() if entry[1] and entry[2])
+    if mixed_as_leaves:
+        trunks = [entry for entry in nets.values() if entry[1] and not entry[2]]
+    else:
+        trunks = [entry for entry in nets.values() if entry[1]]
     margin = int(round(LANDING_MARGIN_UM * dbu))
     routed = 0
     landing = 0
@@ -294,9 +299,15 @@ def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None):
             rule.violation(f"{net.getName()} {layer} {box_text(box, dbu)}")
             failing.add(net.getName())
     rule.notes.append(f"{len(nets)} nets from {' '.join(ports)}, {len(trunks)} trunk nets, {routed} of them routed")
-    if mixed:
-        rule.notes.append(f"{len(mixed)} nets drive tree cells and sinks together, judged as leaves: "
-                          f"{' '.join(mixed[:REPORT_LIMIT])}{' ...' if len(mixed) > REPORT_LIMIT else ''}")
+    mixed_failing = sorted(failing & set(mixed))
+    if mixed_as_leaves:
+        rule.notes.append(f"{len(mixed)} nets drive tree cells and sinks together, left out as release 1.1's "
+                          f"build classified them (--mixed-as-leaves)")
+    else:
+        rule.notes.append(f"{len(mixed)} trunk nets also drive register or macro clock pins, "
+                          f"{len(mixed_failing)} of them with a violation"
+                          f"{': ' if mixed_failing else ''}{' '.join(mixed_failing[:REPORT_LIMIT])}"
+                          f"{' ...' if len(mixed_failing) > REPORT_LIMIT else ''}")
     rule.notes.append(f"{landing} landing shapes below {TRUNK_LAYERS[0]} within {LANDING_MARGIN_UM} um of a pin")
     if routed < len(trunks):
         rule.notes.append(f"{len(trunks) - routed} trunk nets carry no wire yet")
@@ -552,6 +563,10 @@ def main():
     parser.add_argument("--sdc", default="flow/constraints/func.sdc,flow/constraints/shift.sdc")
     parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--trunk-nets", help="write the names of the trunk nets with a violation to this file")
+    parser.add_argument("--mixed-as-leaves", action="store_true",
+                        help="leave out nets that drive tree cells and sinks together, as release 1.1's build "
+                             "classified them; only release 1.1's ECO rounds use it, to pick the trunks that they "
+                             "route again, never as a verdict")
     parser.add_argument("--liberty", default=os.path.expandvars(
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])
@@ -575,7 +590,7 @@ def main():
 
     failed = 0
     if "trunks" in chosen:
-        failed += check_trunks(block, design, db_tech, dbu, sdc_paths, args.trunk_nets)
+        failed += check_trunks(block, design, db_tech, dbu, sdc_paths, args.trunk_nets, args.mixed_as_leaves)
     if "padding" in chosen:
         failed += check_padding(block, design, dbu)
     if "tracks" in chosen:

@@ -94,7 +94,7 @@ foreach net [$block getNets] {
 source flow/hooks/fastroute.tcl
 source flow/hooks/route_layers.tcl
 # Trunks that still carry the first route's wide rule are routed again.
-source rules/clock_trunks.tcl
+source flow/hooks/trunk_rule.tcl
 set trunk_names [dict create]
 foreach net [clock_trunks::classify] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -284,6 +284,19 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 puts "eco: [dict size $jog_names] trunks that break the trunk rule routed again"
+# Nets whose wires lie over a pin of those trunks (flow/eco/trunk_clearance.py)
+# are routed again after them, so that each trunk can land by a via stack.
+set clear_names [dict create]
+if {[info exists ::env(ECO_TRUNK_CLEAR)] && $::env(ECO_TRUNK_CLEAR) ne ""} {
+    set file [open $::env(ECO_TRUNK_CLEAR)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        if {$name ne ""} {
+            dict set clear_names $name 1
+        }
+    }
+    close $file
+}
+puts "eco: [dict size $clear_names] nets over their pins routed again after them"
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -298,7 +311,8 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$changed && ![dict exists $trunk_names $name] && ![dict exists $jog_names $name]} {
+    if {!$changed && ![dict exists $trunk_names $name] && ![dict exists $jog_names $name]
+        && ![dict exists $clear_names $name]} {
         continue
     }
     if {!$changed && [dict exists $trunk_names $name]} {
@@ -321,6 +335,17 @@ puts "eco: wires of $rerouted nets removed"
 # cut (DRT-0218), and cutting the guides of routed nets stopped the router in
 # the second round (DRT-0229).
 global_route -end_incremental
+# A trunk that also drives register pins carries signal guides below Metal4,
+# and the incremental router does not route it again, so it gets trunk guides
+# here and has them cut to its pins (flow/eco/trunk_guides.tcl).
+source flow/eco/trunk_guides.tcl
+foreach name [dict keys $jog_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![trunk_guides::has_trunk_layers $net]} {
+        trunk_guides::make $net
+        lappend clipped_trunks $name
+    }
+}
 if {[llength $clipped_trunks]} {
     clock_trunks::clip_guides 0.4 $clipped_trunks
 }

@@ -20,21 +20,26 @@ rm -f "$results"/6_eco_{placed,trunks,retry,route}.odb "$results/6_1_fill.odb" "
 # Sign-off's extraction of the input, one SPEF a corner
 signoff run "$signoff_config" -D results="$input" --only parasitics -j 3 --out "$work/signoff_parasitics_$variant"
 
-# Trunks that break the trunk rule on the input, routed again by the round
+# Trunks that break the trunk rule on the input, routed again by the round.
+# Release 1.1's rounds (VDI_TRUNKS_AS_RELEASE_1_1=1) pick them as release 1.1
+# was built (flow/hooks/trunk_rule.tcl).
 jogs=$results/eco_trunk_jogs.txt
-rm -f "$jogs"
-status=0
-timeout 1800 openroad -python -exit -no_init -threads 2 checks/manufacturability/measure_rules.py -- \
-    "$input/6_final.odb" --rules trunks --trunk-nets "$jogs" >"$results/eco_trunk_jogs.log" 2>&1 || status=$?
-if [ "$status" -gt 1 ] || [ ! -f "$jogs" ]; then
-    echo "round.sh: the trunk measurement of $input/6_final.odb did not run, see $results/eco_trunk_jogs.log" >&2
-    exit 1
+as_built=()
+[ "${VDI_TRUNKS_AS_RELEASE_1_1:-0}" = 1 ] && as_built=(--mixed-as-leaves)
+flow/eco/trunk_jogs.sh "$input/6_final.odb" "$jogs" "$results/eco_trunk_jogs.log" "${as_built[@]}"
+# Signal wires over the pins of those trunks lose their wires with them
+# (flow/eco/trunk_clearance.py); release 1.1's rounds did not clear them.
+clear=
+if [ ${#as_built[@]} -eq 0 ]; then
+    clear=$results/eco_trunk_clear.txt
+    timeout 1800 openroad -python -exit -no_init -threads 2 flow/eco/trunk_clearance.py -- \
+        "$input/6_final.odb" "$jogs" "$clear" | grep "^trunk clearance"
 fi
 
 # A later round reads wires that an ECO route wrote
 probe=1
 [ "$(basename "$input")" = "${VDI_FLOW_VARIANT:-base}" ] && probe=0
-ECO_TRUNK_JOGS=$jogs ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
+ECO_TRUNK_JOGS=$jogs ECO_TRUNK_CLEAR=$clear ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 
 # IDLE ROUND

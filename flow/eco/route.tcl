@@ -29,7 +29,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/hooks/fastroute.tcl
 source flow/hooks/route_layers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-source rules/clock_trunks.tcl
+source flow/hooks/trunk_rule.tcl
 
 switch $step {
     first {

@@ -41,7 +41,7 @@ sram_clock::report
 # TRUNK PIN COLUMNS
 # Moved cells go to free sites only, so the placement stays legal.
 source rules/placement_padding.tcl
-source rules/clock_trunks.tcl
+source flow/hooks/trunk_rule.tcl
 clock_trunks::align_pins $padded_masters 1
 check_placement -verbose
 

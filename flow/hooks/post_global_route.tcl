@@ -1,4 +1,4 @@
-source rules/clock_trunks.tcl
+source flow/hooks/trunk_rule.tcl
 clock_trunks::clip_guides 0.4
 
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

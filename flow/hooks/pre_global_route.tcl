@@ -2,7 +2,7 @@ source rules/placement_padding.tcl
 source flow/hooks/route_layers.tcl
 
 # CLOCK TRUNKS
-source rules/clock_trunks.tcl
+source flow/hooks/trunk_rule.tcl
 set trunks [clock_trunks::apply]
 if {[info exists ::env(VDI_TRUNKS_ACROSS_PLAIN)] && $::env(VDI_TRUNKS_ACROSS_PLAIN)} {
     source flow/hooks/trunks_across.tcl

@@ -56,8 +56,11 @@ odb.dbSBox_create(swire, layers.findLayer("Metal4"), near - half, y + 20 * dbu, 
 print(f"planted reserved tracks: Metal4 wire 0.10 um beside the track at x {line / dbu:.2f} um")
 
 # CLOCK TRUNK ON METAL2
-# The first net from core_clk whose loads are all tree cells. Before the tree
-# is built the port drives registers itself, and there is no trunk to damage.
+# The first net from core_clk that drives tree cells and register or macro
+# clock pins together, so that the damage shows the measurement reading such a
+# net as a trunk; where the tree has none, the first net whose loads are all
+# tree cells. Before the tree is built the port drives registers itself, and
+# there is no trunk to damage.
 def tree_cell(iterm):
     master = iterm.getInst().getMaster()
     if design.isBuffer(master) or design.isInverter(master):
@@ -65,16 +68,26 @@ def tree_cell(iterm):
     return not design.isSequential(master) and not master.isBlock() and iterm.getSigType() == "CLOCK"
 
 
-trunk = None
+mixed = None
+plain = None
 pending = [block.findBTerm("core_clk").getNet()]
-while pending and trunk is None:
+seen = set()
+while pending and mixed is None:
     net = pending.pop(0)
+    if net.getName() in seen:
+        continue
+    seen.add(net.getName())
     loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-    if loads and all(tree_cell(iterm) for iterm in loads):
-        trunk = net
+    tree = [iterm for iterm in loads if tree_cell(iterm)]
+    if tree and len(tree) < len(loads):
+        mixed = net
+    elif tree and plain is None:
+        plain = net
     for iterm in loads:
         if design.isBuffer(iterm.getInst().getMaster()) or design.isInverter(iterm.getInst().getMaster()):
             pending += [term.getNet() for term in iterm.getInst().getITerms() if term.isOutputSignal() and term.getNet()]
+trunk = mixed if mixed is not None else plain
+kind = "drives tree cells and sinks" if mixed is not None else "drives tree cells only"
 if trunk is not None:
     encoder = odb.dbWireEncoder()
     if trunk.getWire() is None:
@@ -85,7 +98,7 @@ if trunk is not None:
     encoder.addPoint(x + 5 * dbu, y - 30 * dbu)
     encoder.addPoint(x + 5 * dbu, y - 10 * dbu)
     encoder.end()
-    print(f"planted clock trunks: {trunk.getName()} Metal2 wire of 20 um")
+    print(f"planted clock trunks: {trunk.getName()} ({kind}) Metal2 wire of 20 um")
 else:
     print("planted clock trunks: none, core_clk drives registers directly because the tree is not built")
 

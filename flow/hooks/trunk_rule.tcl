@@ -1,0 +1,24 @@
+# THE TRUNK RULE IN THE FLOW
+# The flow takes the trunk rule from rules/clock_trunks.tcl, the script that
+# goes to the chip integrator. Release 1.1's database is the start of release
+# 1.2's ECO and is rebuilt as the chip holds it, with the classification that
+# it was built with: there a net that also drove register or macro clock pins
+# was a leaf. VDI_TRUNKS_AS_RELEASE_1_1 = 1 (flow/config.mk) gives that
+# classification to release 1.1's stages and ECO rounds only; release 1.2's ECO
+# and the 125 MHz grade set it to 0.
+source rules/clock_trunks.tcl
+if {[info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEASE_1_1)} {
+    proc clock_trunks::is_trunk {net} {
+        set loads 0
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {![is_tree_load $pin]} {
+                return 0
+            }
+            incr loads
+        }
+        return [expr {$loads > 0}]
+    }
+}
