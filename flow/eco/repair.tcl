@@ -335,15 +335,19 @@ puts "eco: wires of $rerouted nets removed"
 # cut (DRT-0218), and cutting the guides of routed nets stopped the router in
 # the second round (DRT-0229).
 global_route -end_incremental
-# A trunk that also drives register pins carries signal guides below Metal4,
-# and the incremental router does not route it again, so it gets trunk guides
-# here and has them cut to its pins (flow/eco/trunk_guides.tcl).
-source flow/eco/trunk_guides.tcl
-foreach name [dict keys $jog_names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] eq "NULL" && ![trunk_guides::has_trunk_layers $net]} {
-        trunk_guides::make $net
-        lappend clipped_trunks $name
+# A trunk that also drives register pins gets guides below Metal4 only from
+# the global router, as a signal, or keeps such guides where its pins did not
+# change. Outside release 1.1's rounds every unrouted trunk without a guide on
+# Metal4 or Metal5 gets trunk guides here, cut to its pins
+# (flow/eco/trunk_guides.tcl).
+if {!([info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEASE_1_1))} {
+    source flow/eco/trunk_guides.tcl
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" && [$net getSigType] eq "CLOCK" && ![$net isSpecial]
+            && [clock_trunks::is_trunk $net] && ![trunk_guides::has_trunk_layers $net]} {
+            trunk_guides::make $net
+            lappend clipped_trunks [$net getName]
+        }
     }
 }
 if {[llength $clipped_trunks]} {

@@ -79,3 +79,56 @@ proc trunk_guides::make {net} {
     }
     return $count
 }
+
+# LANDING
+# A pin under a supply strap or a reserved track has no free Metal4 track over
+# it, so no via stack lands there. Routed alone on Metal4 and Metal5, a trunk
+# with such a pin sent the detailed router into its stubborn-tile passes on one
+# thread for over 15 minutes (an ECO on a placement whose registers may not
+# move). Such a trunk is routed with the signals instead, on every layer.
+proc trunk_guides::index {} {
+    variable indexed
+    if {[info exists indexed]} {
+        return
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set ::clock_trunks::pitch [expr {round(0.48 * $dbu)}]
+    array unset ::clock_trunks::claimed
+    array set ::clock_trunks::claimed {}
+    clock_trunks::index_blockages
+    set indexed 1
+}
+
+# 1 when every standard-cell pin of the net has a free Metal4 track over it
+proc trunk_guides::landable {net} {
+    index
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pitch $::clock_trunks::pitch
+    # Via1 inside the Metal1 pin with its enclosure, as clock_trunks::pin_tracks
+    set inset [expr {round(0.105 * $dbu)}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set free 0
+        foreach box [clock_trunks::pin_boxes $iterm $x $y] {
+            lassign $box x1 y1 x2 y2
+            if {$y2 - $y1 < round(0.29 * $dbu)} {
+                continue
+            }
+            set low [expr {$x1 + $inset}]
+            set high [expr {$x2 - $inset}]
+            for {set track [expr {(($low + $pitch - 1) / $pitch) * $pitch}]} {$track <= $high} {incr track $pitch} {
+                if {[clock_trunks::track_free $track $y1 $y2]} {
+                    incr free
+                }
+            }
+        }
+        if {!$free} {
+            return 0
+        }
+    }
+    return 1
+}
