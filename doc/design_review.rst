@@ -8,7 +8,8 @@ vector and the power grid (rows S1 to S6). The third round covered the plan of t
 functional ECO that adds RESULT_COUNT in release 1.2, with its RTL patch, on release
 1.1's final database (rows T1 to T14), and T15 is a fault that its bench found. The
 fourth round covered the plan of the 125 MHz speed grade of release 2.0 (rows G1 to G6),
-and G7 and G8 are faults that its first runs found. Each row gives the failing case, its severity,
+and G7 and G8 are faults that its first runs found. Row U1 is a fault in the plan's
+reading of the first manufacturability rule, found after release 2.0. Each row gives the failing case, its severity,
 the fix, and the bench run, test or flow run that covers it. The fixes of rows R and S
 are in the interface note or the plan, and those of rows T1 to T4 and T15 are in the
 ECO and its bench. A row of severity none gives a case that was worked through and found
@@ -223,4 +224,8 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - Found by the grade's first run. Global route stopped with GRT-0183 after the router took the wide rule off ``clknet_4_0_0_core_clk_regs``. The trunks that the tree builder joins across an accumulator macro carry nearly all overflow in the iteration reports, while the channel mouths use at most 51% of their horizontal tracks.
      - Trunks whose driver and a load lie on opposite sides of a macro take the default rule in global routing from the start.
      - runs 43 to 45, and global route at the first attempt in the release run
-
+   * - U1
+     - medium
+     - The requirements put every clock net from the root to the last buffer level on Metal4 and Metal5. The plan, the rule script and its measurement took a net that drives tree cells and register or macro clock pins together as a leaf, so a net that fed a next level and a register would have run below Metal4 unmeasured. About 235 such nets in each database drive, besides their registers, only the tree builder's dummy loads, whose outputs drive nothing, so they are leaves at the last buffer level, and no net fed a next level and a register together.
+     - The rule script and the measurement take every net that drives a buffer, inverter or clock gate with a load of its own as a trunk, registers or not, with a via stack at each pin, and a net whose only tree cells are dummy loads as a leaf. Release 1.1 is rebuilt with its own classification, which gives the same trunks on its database.
+     - ``checks/manufacturability`` on every database, and its damaged case, which moves a register's clock pin onto a trunk with a Metal2 wire

@@ -658,8 +658,8 @@ The chip's integrator replaces these views and keeps the rest.
      - kept
      - the ECO uses the constraints of release 1.1
    * - ``rules/*.tcl``
-     - kept
-     - the manufacturability rules and the track grid do not change
+     - replaced
+     - ``clock_trunks.tcl`` takes every net that drives a next tree level as a trunk, also where it drives register or macro clock pins, which release 1.1's took as a leaf; a net whose only tree cells are the tree builder's dummy loads is a leaf under both. The other rules and the track grid do not change
 
 The die, the core, the pins and their layers, the supply stripes, the
 reserved tracks and the port budgets stay as in release 1.1, so the chip

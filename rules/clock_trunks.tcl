@@ -2,11 +2,30 @@
 # A trunk net runs from the clock root to the last buffer level: it drives at
 # least one buffer, inverter or clock gate of the next tree level, also where
 # it drives flop, latch or macro clock pins as well. A leaf net drives clock
-# pins only. Trunks route on Metal4 and Metal5 and land on every pin, register
-# pins included, by a via stack; leaves route on any layer. The global router
-# applies the clock layer range to nets of type CLOCK, so leaves are given
-# type SIGNAL.
+# pins only. The tree builder's dummy loads (clkload*) are inverters and
+# buffers whose output drives nothing; they form no tree level, so a net that
+# drives them beside clock pins is a leaf. Trunks route on Metal4 and Metal5
+# and land on every pin by a via stack; leaves route on any layer. The global
+# router applies the clock layer range to nets of type CLOCK, so leaves are
+# given type SIGNAL.
 namespace eval clock_trunks {}
+
+proc clock_trunks::drives_loads {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+            set net [$pin getNet]
+            if {[llength [$net getBTerms]]} {
+                return 1
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 
 proc clock_trunks::is_tree_load {pin} {
     set master [[$pin getInst] getMaster]
@@ -17,7 +36,10 @@ proc clock_trunks::is_tree_load {pin} {
     if {$lib_cell eq ""} {
         return 0
     }
-    return [expr {[$lib_cell is_buffer] || [$lib_cell is_inverter] || [string match *lgcp* [$master getName]]}]
+    if {![$lib_cell is_buffer] && ![$lib_cell is_inverter] && ![string match *lgcp* [$master getName]]} {
+        return 0
+    }
+    return [drives_loads [$pin getInst]]
 }
 
 proc clock_trunks::is_trunk {net} {

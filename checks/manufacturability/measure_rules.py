@@ -199,9 +199,19 @@ def passes_clock(design, master, iterm):
     return "mux" in master.getName()
 
 
+def drives_loads(inst):
+    for output in inst.getITerms():
+        net = output.getNet() if output.isOutputSignal() else None
+        if net is not None and (any(load.isInputSignal() for load in net.getITerms()) or net.getBTerms()):
+            return True
+    return False
+
+
 def clock_network(block, design, ports):
     """Nets reached from the clock ports through buffers, inverters, clock
-    gates and muxes, with each net's loads split into tree cells and sinks."""
+    gates and muxes, with each net's loads split into tree cells, sinks and
+    dummy loads. A dummy load (the tree builder's clkload cells) passes the
+    clock but drives nothing, so it is no tree level."""
     roots = []
     for name in ports:
         bterm = block.findBTerm(name)
@@ -209,6 +219,7 @@ def clock_network(block, design, ports):
             cannot_run(f"clock port {name} is missing or unconnected")
         roots.append(bterm.getNet())
     nets = {}
+    dummies = {}
     pending = list(roots)
     while pending:
         net = pending.pop()
@@ -216,6 +227,7 @@ def clock_network(block, design, ports):
             continue
         tree_loads = []
         sinks = []
+        dummy_loads = []
         for iterm in net.getITerms():
             if iterm.getIoType() != "INPUT":
                 continue
@@ -223,12 +235,16 @@ def clock_network(block, design, ports):
             if not passes_clock(design, inst.getMaster(), iterm):
                 sinks.append(iterm)
                 continue
+            if not drives_loads(inst):
+                dummy_loads.append(iterm)
+                continue
             tree_loads.append(iterm)
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     pending.append(output.getNet())
         nets[net.getName()] = (net, tree_loads, sinks)
-    return nets
+        dummies[net.getName()] = dummy_loads
+    return nets, dummies
 
 
 def is_clock_gate(design, master):
@@ -271,14 +287,18 @@ def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None, mixed_as_le
                 allowed.add(layer.getName())
 
     ports = clock_ports(sdc_paths)
-    nets = clock_network(block, design, ports)
+    nets, dummies = clock_network(block, design, ports)
     # Every net that drives a buffer, inverter or clock gate of the next tree
     # level lies between the root and the last buffer level, so it is a trunk,
     # also where it drives register or macro clock pins as well. Its landings
-    # on those pins are via stacks, as on tree cells.
+    # on those pins are via stacks, as on tree cells. A net whose only tree
+    # cells are dummy loads is a leaf.
     mixed = sorted(entry[0].getName() for entry in nets.values() if entry[1] and entry[2])
+    dummy_leaves = sum(1 for name, entry in nets.items() if dummies[name] and not entry[1])
     if mixed_as_leaves:
-        trunks = [entry for entry in nets.values() if entry[1] and not entry[2]]
+        # Release 1.1's classification: dummy loads count as tree cells, and a
+        # net with a sink is a leaf.
+        trunks = [entry for name, entry in nets.items() if (entry[1] or dummies[name]) and not entry[2]]
     else:
         trunks = [entry for entry in nets.values() if entry[1]]
     margin = int(round(LANDING_MARGIN_UM * dbu))
@@ -301,13 +321,15 @@ def check_trunks(block, design, tech, dbu, sdc_paths, net_list=None, mixed_as_le
     rule.notes.append(f"{len(nets)} nets from {' '.join(ports)}, {len(trunks)} trunk nets, {routed} of them routed")
     mixed_failing = sorted(failing & set(mixed))
     if mixed_as_leaves:
-        rule.notes.append(f"{len(mixed)} nets drive tree cells and sinks together, left out as release 1.1's "
-                          f"build classified them (--mixed-as-leaves)")
+        narrow_mixed = sum(1 for name, entry in nets.items() if (entry[1] or dummies[name]) and entry[2])
+        rule.notes.append(f"{narrow_mixed} nets drive tree cells or dummy loads and sinks together, left out as "
+                          f"release 1.1's build classified them (--mixed-as-leaves)")
     else:
         rule.notes.append(f"{len(mixed)} trunk nets also drive register or macro clock pins, "
                           f"{len(mixed_failing)} of them with a violation"
                           f"{': ' if mixed_failing else ''}{' '.join(mixed_failing[:REPORT_LIMIT])}"
                           f"{' ...' if len(mixed_failing) > REPORT_LIMIT else ''}")
+        rule.notes.append(f"{dummy_leaves} leaf nets drive dummy loads and no tree level, judged as leaves")
     rule.notes.append(f"{landing} landing shapes below {TRUNK_LAYERS[0]} within {LANDING_MARGIN_UM} um of a pin")
     if routed < len(trunks):
         rule.notes.append(f"{len(trunks) - routed} trunk nets carry no wire yet")
@@ -564,9 +586,9 @@ def main():
     parser.add_argument("--tech-lef", default=os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--trunk-nets", help="write the names of the trunk nets with a violation to this file")
     parser.add_argument("--mixed-as-leaves", action="store_true",
-                        help="leave out nets that drive tree cells and sinks together, as release 1.1's build "
-                             "classified them; only release 1.1's ECO rounds use it, to pick the trunks that they "
-                             "route again, never as a verdict")
+                        help="release 1.1's classification, under which dummy loads count as tree cells and a "
+                             "net with a sink is a leaf; only release 1.1's ECO rounds use it, to pick the trunks "
+                             "that they route again, never as a verdict")
     parser.add_argument("--liberty", default=os.path.expandvars(
         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"))
     args = parser.parse_args(sys.argv[sys.argv.index("--") + 1:] if "--" in sys.argv else sys.argv[1:])

@@ -607,6 +607,5 @@ foreach net [$block getNets] {
 puts "eco: wires of $rerouted changed nets removed"
 global_route -end_incremental
 
-# The trunks follow (flow/eco/trunk_reroute.tcl), then the detailed route in
-# sessions of their own (flow/eco/route.tcl).
-orfs_write_db $::env(RESULTS_DIR)/6_eco_functional.odb
+# The detailed route follows in a session of its own (flow/eco/route.tcl, step signals).
+orfs_write_db $::env(RESULTS_DIR)/6_eco_retry.odb

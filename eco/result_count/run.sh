@@ -7,13 +7,11 @@ start=$1
 variant=$2
 work=${WORK_HOME:-build/flow}
 results=$work/results/ihp-sg13g2/garwolin_vdi/$variant
-# The ECO takes the trunk rule as the requirements give it (flow/hooks/trunk_rule.tcl).
-flow=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work" FLOW_VARIANT="$variant"
-      VDI_TRUNKS_AS_RELEASE_1_1=0)
+flow=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work" FLOW_VARIANT="$variant")
 steps=build/result_count/steps.tsv
 
 mkdir -p "$results" "$(dirname "$steps")"
-rm -f "$results"/6_eco_{functional,placed,trunks,retry,route}.odb "$results/6_1_fill.odb" "$results/6_final.odb"
+rm -f "$results"/6_eco_{retry,route}.odb "$results/6_1_fill.odb" "$results/6_final.odb"
 printf "step\tseconds\n" >"$steps"
 begin=$(date +%s)
 step_start=$begin
@@ -35,29 +33,11 @@ ECO_IN=$start/6_final.odb ECO_SPEF_DIR=build/result_count/parasitics/parasitics 
     ECO_DELTA_TCL=build/result_count/delta/delta.tcl \
     ECO_SYNTH_NETLIST=$work/results/ihp-sg13g2/garwolin_vdi/result_count_synth/1_2_yosys.v \
     "${flow[@]}" run RUN_SCRIPT=eco/result_count/eco.tcl RUN_LOG_NAME_STEM=6_eco_result_count
-test -f "$results/6_eco_functional.odb"
+test -f "$results/6_eco_retry.odb"
 grep "^eco" "$work/logs/ihp-sg13g2/garwolin_vdi/$variant/6_eco_result_count.log" >build/result_count/eco_summary.txt
 timed "insertion, placement, repair, global route"
 
-# TRUNKS
-# Release 1.1 routed the tree nets that also drive register or macro clock
-# pins as leaves, partly below Metal4. Every trunk that breaks the trunk rule
-# on the start loses its wire and is routed again on Metal4 and Metal5, with a
-# via stack at each pin. No cell moves.
-jogs=$results/eco_trunk_jogs.txt
-flow/eco/trunk_jogs.sh "$start/6_final.odb" "$jogs" "$results/eco_trunk_jogs.log"
-grep "clock trunks" "$results/eco_trunk_jogs.log" | tee build/result_count/trunks_start.txt
-clear=$results/eco_trunk_clear.txt
-timeout 1800 openroad -python -exit -no_init -threads 2 flow/eco/trunk_clearance.py -- \
-    "$results/6_eco_functional.odb" "$jogs" "$clear" | grep "^trunk clearance"
-ECO_IN=$results/6_eco_functional.odb ECO_TRUNK_JOGS=$jogs ECO_TRUNK_CLEAR=$clear \
-    "${flow[@]}" run RUN_SCRIPT=flow/eco/trunk_reroute.tcl RUN_LOG_NAME_STEM=6_eco_trunk_reroute
-test -f "$results/6_eco_placed.odb"
-timed "trunks given new guides"
-
-for step in trunks retry signals; do
-    ECO_ROUTE_STEP=$step "${flow[@]}" run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=6_eco_route_$step
-done
+ECO_ROUTE_STEP=signals "${flow[@]}" run RUN_SCRIPT=flow/eco/route.tcl RUN_LOG_NAME_STEM=6_eco_route_signals
 test -f "$results/6_eco_route.odb"
 timed "detailed route"
 

@@ -284,19 +284,6 @@ foreach name [split [string trim [read $file]] "\n"] {
 }
 close $file
 puts "eco: [dict size $jog_names] trunks that break the trunk rule routed again"
-# Nets whose wires lie over a pin of those trunks (flow/eco/trunk_clearance.py)
-# are routed again after them, so that each trunk can land by a via stack.
-set clear_names [dict create]
-if {[info exists ::env(ECO_TRUNK_CLEAR)] && $::env(ECO_TRUNK_CLEAR) ne ""} {
-    set file [open $::env(ECO_TRUNK_CLEAR)]
-    foreach name [split [string trim [read $file]] "\n"] {
-        if {$name ne ""} {
-            dict set clear_names $name 1
-        }
-    }
-    close $file
-}
-puts "eco: [dict size $clear_names] nets over their pins routed again after them"
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -311,8 +298,7 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {!$changed && ![dict exists $trunk_names $name] && ![dict exists $jog_names $name]
-        && ![dict exists $clear_names $name]} {
+    if {!$changed && ![dict exists $trunk_names $name] && ![dict exists $jog_names $name]} {
         continue
     }
     if {!$changed && [dict exists $trunk_names $name]} {
@@ -335,21 +321,6 @@ puts "eco: wires of $rerouted nets removed"
 # cut (DRT-0218), and cutting the guides of routed nets stopped the router in
 # the second round (DRT-0229).
 global_route -end_incremental
-# A trunk that also drives register pins gets guides below Metal4 only from
-# the global router, as a signal, or keeps such guides where its pins did not
-# change. Outside release 1.1's rounds every unrouted trunk without a guide on
-# Metal4 or Metal5 gets trunk guides here, cut to its pins
-# (flow/eco/trunk_guides.tcl).
-if {!([info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEASE_1_1))} {
-    source flow/eco/trunk_guides.tcl
-    foreach net [$block getNets] {
-        if {[$net getWire] eq "NULL" && [$net getSigType] eq "CLOCK" && ![$net isSpecial]
-            && [clock_trunks::is_trunk $net] && ![trunk_guides::has_trunk_layers $net]} {
-            trunk_guides::make $net
-            lappend clipped_trunks [$net getName]
-        }
-    }
-}
 if {[llength $clipped_trunks]} {
     clock_trunks::clip_guides 0.4 $clipped_trunks
 }

@@ -27,19 +27,11 @@ jogs=$results/eco_trunk_jogs.txt
 as_built=()
 [ "${VDI_TRUNKS_AS_RELEASE_1_1:-0}" = 1 ] && as_built=(--mixed-as-leaves)
 flow/eco/trunk_jogs.sh "$input/6_final.odb" "$jogs" "$results/eco_trunk_jogs.log" "${as_built[@]}"
-# Signal wires over the pins of those trunks lose their wires with them
-# (flow/eco/trunk_clearance.py); release 1.1's rounds did not clear them.
-clear=
-if [ ${#as_built[@]} -eq 0 ]; then
-    clear=$results/eco_trunk_clear.txt
-    timeout 1800 openroad -python -exit -no_init -threads 2 flow/eco/trunk_clearance.py -- \
-        "$input/6_final.odb" "$jogs" "$clear" | grep "^trunk clearance"
-fi
 
 # A later round reads wires that an ECO route wrote
 probe=1
 [ "$(basename "$input")" = "${VDI_FLOW_VARIANT:-base}" ] && probe=0
-ECO_TRUNK_JOGS=$jogs ECO_TRUNK_CLEAR=$clear ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
+ECO_TRUNK_JOGS=$jogs ECO_IN=$input/6_final.odb ECO_SPEF_DIR=$work/signoff_parasitics_$variant/parasitics ECO_PROBE_WIRES=$probe \
     "${flow[@]}" run RUN_SCRIPT=flow/eco/repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 
 # IDLE ROUND

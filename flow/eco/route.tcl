@@ -31,29 +31,6 @@ source flow/hooks/route_layers.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 source flow/hooks/trunk_rule.tcl
 
-# Outside release 1.1's rounds, a trunk with a pin that no via stack can reach
-# waits for the signals (flow/eco/trunk_guides.tcl): it is given type SIGNAL
-# for the trunk passes, which then hold back its guides, and CLOCK again after.
-set waiting {}
-set as_built [expr {[info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEASE_1_1)}]
-# The trunk passes of release 1.1's rounds take eight iterations. Elsewhere a
-# pass stops after three, before the detailed router's stubborn-tile passes,
-# which ran on one thread for over 15 minutes among a routed database's wires
-# in the grade's first ECO round; a trunk left in a violation loses its wire and
-# is routed with the signals, and the next round's measurement lists it again.
-set trunk_pass [expr {$as_built ? {-droute_end_iter 8 -verbose 0} : {-droute_end_iter 3 -verbose 1}}]
-if {$step in {trunks retry} && !$as_built} {
-    source flow/eco/trunk_guides.tcl
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getWire] eq "NULL" && [$net getSigType] eq "CLOCK" && ![$net isSpecial]
-            && [clock_trunks::is_trunk $net] && ![trunk_guides::landable $net]} {
-            $net setSigType SIGNAL
-            lappend waiting $net
-        }
-    }
-    puts "Clock trunks: [llength $waiting] trunks with a pin under no free Metal4 track routed with the signals"
-}
-
 switch $step {
     first {
         set unrouted 0
@@ -70,16 +47,13 @@ switch $step {
         clock_trunks::route_first $::env(REPORTS_DIR)/5_1_trunks_drc.rpt 0 -droute_end_iter 8 -verbose 1
     }
     trunks {
-        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_drc.rpt 1 {*}$trunk_pass
+        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_drc.rpt 1 -droute_end_iter 8 -verbose 0
     }
     retry {
-        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_retry_drc.rpt 0 {*}$trunk_pass
+        clock_trunks::route_first $::env(REPORTS_DIR)/eco_trunks_retry_drc.rpt 0 -droute_end_iter 8 -verbose 0
     }
     signals {
         detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
     }
-}
-foreach net $waiting {
-    $net setSigType CLOCK
 }
 orfs_write_db $::env(RESULTS_DIR)/$output.odb

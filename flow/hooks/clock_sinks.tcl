@@ -1,9 +1,9 @@
 # REGISTERS ON UPPER TREE NETS
 # The tree builder hangs some registers on a net that also feeds the next
-# buffer level. Such a net is a trunk, and lands on its register pins by via
-# stacks (rules/clock_trunks.tcl). Where it runs far to the next level, its
-# registers move behind a buffer of their own among them, so that the net
-# feeds tree cells only and the registers hang on a short leaf.
+# buffer level, or one of its dummy loads. Where the net runs far to that
+# cell, its registers move behind a buffer of their own among them, so that
+# they hang on a short leaf and a net that feeds the next level feeds tree
+# cells only.
 namespace eval clock_sinks {
     variable reach 100.0             ;# um from the driver to a tree cell
     variable buffer_master sg13g2_buf_4

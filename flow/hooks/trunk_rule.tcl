@@ -2,10 +2,11 @@
 # The flow takes the trunk rule from rules/clock_trunks.tcl, the script that
 # goes to the chip integrator. Release 1.1's database is the start of release
 # 1.2's ECO and is rebuilt as the chip holds it, with the classification that
-# it was built with: there a net that also drove register or macro clock pins
-# was a leaf. VDI_TRUNKS_AS_RELEASE_1_1 = 1 (flow/config.mk) gives that
-# classification to release 1.1's stages and ECO rounds only; release 1.2's ECO
-# and the 125 MHz grade set it to 0.
+# it was built with: a trunk drove buffers, inverters and clock gates only,
+# the tree builder's dummy loads included, and a net that also drove a clock
+# pin was a leaf. VDI_TRUNKS_AS_RELEASE_1_1 = 1 (flow/config.mk) gives that
+# classification to release 1.1's stages and ECO rounds only; the 125 MHz
+# grade sets it to 0.
 source rules/clock_trunks.tcl
 if {[info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEASE_1_1)} {
     proc clock_trunks::is_trunk {net} {
@@ -14,7 +15,15 @@ if {[info exists ::env(VDI_TRUNKS_AS_RELEASE_1_1)] && $::env(VDI_TRUNKS_AS_RELEA
             if {![$pin isInputSignal]} {
                 continue
             }
-            if {![is_tree_load $pin]} {
+            set master [[$pin getInst] getMaster]
+            if {[$master isBlock]} {
+                return 0
+            }
+            set lib_cell [lindex [get_lib_cells -quiet [$master getName]] 0]
+            if {$lib_cell eq ""} {
+                return 0
+            }
+            if {![$lib_cell is_buffer] && ![$lib_cell is_inverter] && ![string match *lgcp* [$master getName]]} {
                 return 0
             }
             incr loads

@@ -55,11 +55,11 @@ near = line + 2 * half + int(round(0.10 * dbu))
 odb.dbSBox_create(swire, layers.findLayer("Metal4"), near - half, y + 20 * dbu, near + half, y + 30 * dbu, "STRIPE")
 print(f"planted reserved tracks: Metal4 wire 0.10 um beside the track at x {line / dbu:.2f} um")
 
-# CLOCK TRUNK ON METAL2
-# The first net from core_clk that drives tree cells and register or macro
-# clock pins together, so that the damage shows the measurement reading such a
-# net as a trunk; where the tree has none, the first net whose loads are all
-# tree cells. Before the tree is built the port drives registers itself, and
+# CLOCK TRUNK WITH A REGISTER, ON METAL2
+# The first net from core_clk whose tree cells drive a next level gets the
+# clock pin of a register from a leaf, so that it drives tree cells and a
+# register together, and a Metal2 wire. The measurement must read such a net
+# as a trunk. Before the tree is built the port drives registers itself, and
 # there is no trunk to damage.
 def tree_cell(iterm):
     master = iterm.getInst().getMaster()
@@ -68,26 +68,39 @@ def tree_cell(iterm):
     return not design.isSequential(master) and not master.isBlock() and iterm.getSigType() == "CLOCK"
 
 
-mixed = None
-plain = None
+def drives_loads(inst):
+    for output in inst.getITerms():
+        net = output.getNet() if output.isOutputSignal() else None
+        if net is not None and any(load.isInputSignal() for load in net.getITerms()):
+            return True
+    return False
+
+
+trunk = None
+register = None
 pending = [block.findBTerm("core_clk").getNet()]
 seen = set()
-while pending and mixed is None:
+while pending and (trunk is None or register is None):
     net = pending.pop(0)
     if net.getName() in seen:
         continue
     seen.add(net.getName())
     loads = [iterm for iterm in net.getITerms() if iterm.getIoType() == "INPUT"]
-    tree = [iterm for iterm in loads if tree_cell(iterm)]
-    if tree and len(tree) < len(loads):
-        mixed = net
-    elif tree and plain is None:
-        plain = net
+    levels = [iterm for iterm in loads if tree_cell(iterm) and drives_loads(iterm.getInst())]
+    if levels and trunk is None:
+        trunk = net
+    if register is None:
+        for iterm in loads:
+            if design.isSequential(iterm.getInst().getMaster()) and (iterm.getSigType() == "CLOCK" or iterm.getMTerm().getName() == "CLK"):
+                register = iterm
+                break
     for iterm in loads:
         if design.isBuffer(iterm.getInst().getMaster()) or design.isInverter(iterm.getInst().getMaster()):
             pending += [term.getNet() for term in iterm.getInst().getITerms() if term.isOutputSignal() and term.getNet()]
-trunk = mixed if mixed is not None else plain
-kind = "drives tree cells and sinks" if mixed is not None else "drives tree cells only"
+if trunk is not None and register is not None:
+    register.disconnect()
+    register.connect(trunk)
+    print(f"planted clock trunks: {register.getInst().getName()} clock pin moved onto {trunk.getName()}")
 if trunk is not None:
     encoder = odb.dbWireEncoder()
     if trunk.getWire() is None:
@@ -98,7 +111,7 @@ if trunk is not None:
     encoder.addPoint(x + 5 * dbu, y - 30 * dbu)
     encoder.addPoint(x + 5 * dbu, y - 10 * dbu)
     encoder.end()
-    print(f"planted clock trunks: {trunk.getName()} ({kind}) Metal2 wire of 20 um")
+    print(f"planted clock trunks: {trunk.getName()} Metal2 wire of 20 um")
 else:
     print("planted clock trunks: none, core_clk drives registers directly because the tree is not built")
 
