@@ -226,6 +226,6 @@ sound. Bench runs are named by their plusargs (``test=core_reset``).
      - runs 43 to 45, and global route at the first attempt in the release run
    * - U1
      - medium
-     - The requirements put every clock net from the root to the last buffer level on Metal4 and Metal5. The plan, the rule script and its measurement took a net that drives tree cells and register or macro clock pins together as a leaf, so a net that fed a next level and a register would have run below Metal4 unmeasured. About 235 such nets in each database drive, besides their registers, only the tree builder's dummy loads, whose outputs drive nothing, so they are leaves at the last buffer level, and no net fed a next level and a register together.
+     - The requirements put every clock net from the root to the last buffer level on Metal4 and Metal5. The plan, the rule script and its measurement took a net that drives tree cells and register or macro clock pins together as a leaf, so a net that fed a next level and a register would have run below Metal4 unmeasured. The 235 such nets of releases 1.1 and 1.2 drive, besides their registers, only the tree builder's dummy loads, whose outputs drive nothing, so they are leaves at the last buffer level. In the grade the tree builder hangs registers on two nets that feed a next level.
      - The rule script and the measurement take every net that drives a buffer, inverter or clock gate with a load of its own as a trunk, registers or not, with a via stack at each pin, and a net whose only tree cells are dummy loads as a leaf. Release 1.1 is rebuilt with its own classification, which gives the same trunks on its database.
      - ``checks/manufacturability`` on every database, and its damaged case, which moves a register's clock pin onto a trunk with a Metal2 wire

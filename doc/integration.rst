@@ -764,23 +764,23 @@ database, with sign-off's extraction of each corner and the grade's SDC
 
 The chip keeps the block's place and its floorplan, times both modes again with the new
 models, SPEF and constraints at 125 MHz, and checks its layout again with the new GDS.
-The trial of run 47 placed the block against the frame receiver from these views alone:
+The trial of run 50 placed the block against the frame receiver from these views alone:
 
 .. list-table::
    :header-rows: 1
 
    * - check at the pins
-     - release 2.0 at 8.0 ns (run 47)
-   * - pixel setup at slow, inputs 3.8 ns after the mean arrival (1.888 ns)
-     - +0.854 ns at ``pix_sop``
+     - release 2.0 at 8.0 ns (run 50)
+   * - pixel setup at slow, inputs 3.8 ns after the mean arrival (1.824 ns)
+     - +0.964 ns at ``pix_sop``
    * - result setup at slow, outputs 4.8 ns before the next edge
-     - +1.591 ns at ``res_beat[1]``
-   * - pixel hold at fast, from the mean arrival (0.902 ns)
-     - +0.193 ns at ``pix_data[46]``
+     - +1.662 ns at ``res_valid``
+   * - pixel hold at fast, from the mean arrival (0.856 ns)
+     - +0.152 ns at ``pix_data[32]``
    * - result hold at fast
-     - +0.142 ns at ``res_data[40]``
+     - +0.147 ns at ``res_data[40]``
 
-In run 47, 8,158 of the figures of the six models moved by more than 1% of release
+In run 50, 8,345 of the figures of the six models moved by more than 1% of release
 1.2's, since every path was placed, repaired and routed again. Pins, size, pin order
 and outline are equal, and no port, arc or table is missing. The largest moves at the
 slow corner of the functional model are these:
@@ -793,26 +793,26 @@ slow corner of the functional model are these:
      - largest change against release 1.2
      - comment
    * - ``pix_data[*]``, ``pix_valid``: setup
-     - +0.358 ns (``pix_data[10]``)
-     - new placement of the pixel input registers. The trial's pixel setup at 8.0 ns keeps +0.854 ns
+     - +0.413 ns (``pix_data[10]``)
+     - new placement of the pixel input registers. The trial's pixel setup at 8.0 ns keeps +0.964 ns
    * - ``pix_data[*]``, ``pix_valid``: hold
-     - -0.358 ns (``pix_data[10]``)
-     - the same paths. The trial's pixel hold keeps +0.193 ns at fast
+     - -0.412 ns (``pix_data[10]``)
+     - the same paths. The trial's pixel hold keeps +0.152 ns at fast
    * - ``res_data[*]``, ``res_pos[*]``, ``res_beat[*]``: clock to output
-     - -0.266 ns (``res_data[20]``)
-     - earlier result registers. The trial's result setup keeps +1.591 ns
+     - -0.334 ns (``res_data[20]``)
+     - earlier result registers. The trial's result setup keeps +1.662 ns
    * - ``ahb_haddr[*]``, ``ahb_hresetn``, ``ahb_hsize[*]``: setup
-     - -0.582 ns (``ahb_haddr[0]``)
+     - -0.587 ns (``ahb_haddr[0]``)
      - a new slave placement. ``ahb_hclk`` and the AHB budgets are unchanged
    * - ``ahb_hwdata[*]``: setup and hold
-     - +0.227 and -0.229 ns (``ahb_hwdata[4]``)
+     - +0.213 and -0.214 ns (``ahb_hwdata[5]``)
      - new write-data paths to the held registers
    * - ``ahb_hrdata[*]``: clock to output
-     - +0.158 ns (``ahb_hrdata[30]``)
+     - +0.112 ns (``ahb_hrdata[29]``)
      - inside the 9.0 ns output budget
    * - ``core_clk``: clock tree path
-     - -0.145 ns
-     - the grade's tree, 2.18 ns mean insertion at slow against 2.20 ns
+     - -0.208 ns
+     - the grade's tree, 2.07 ns mean insertion at slow in sign-off against 2.21 ns
 
 The full list is ``build/grade125/compare/liberty_moved.tsv``.
 
@@ -846,7 +846,7 @@ What was not run
 
 These notes rest on the following estimates and gaps:
 
-- The grade's figures come from run 47, ``make signoff`` of commit b3bf015 from a clean clone. The grade is not signed off: the locked bench's ``test=result_count`` cannot run at exactly 8.0 ns, so its bench, gate simulation, coverage and mutants stay open. The integration trial's damaged cases did not run on the grade's views.
+- The grade's figures come from run 50, the grade built again at commit fc2d97b in the checkout's ``build/`` and signed off with the steps of ``make signoff``, not in a clean clone. The grade is not signed off: the locked bench's ``test=result_count`` cannot run at exactly 8.0 ns, so its bench, gate simulation, coverage and mutants stay open. The integration trial's damaged cases did not run on the grade's views.
 
 - The figures of release 1.2 come from run 39, ``make signoff`` of commit ce30dfb from a clean clone (SIGNOFF PASS for both configurations, every own check passing on both databases). The generated tables below the section Tables from a run still describe release 1.1 (run 34), whose database run 39 rebuilt byte for byte; ``notes_tables.py`` has no variant for the ECO's database.
 - The integration trial's two damaged cases ran with release 1.1's views only.

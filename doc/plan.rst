@@ -191,7 +191,7 @@ Clock and power
 - ``core_clk`` enters at the bottom centre. The trunk, from the root to the last buffer level, is routed on Metal4 and Metal5 only. The global router gives it twice the width and spacing (the non-default rule ``clock_trunk``), so that it keeps room for the trunks; detailed routing takes it at the default rule. With the wide rule a Metal4 drop beside a reserved track could not stand over a buffer pin and the landing ran on Metal3 (runs 08 and 20). Leaf nets use any signal layer.
 - A trunk reaches each of its pins by a via stack straight up to Metal4, so every trunk pin needs a free Metal4 track above it, clear of the supply straps, the reserved tracks and the column of another trunk pin. After the tree is built, a cell whose trunk pins lack one (a tree cell, or a register on a trunk) moves along its row to the nearest free place where they all have it. On a narrow pin every track must be free, because the router's pin access may start on any of them. A cell that finds no free place within 16 sites goes to the nearest place within 60 sites where its pins have free tracks, over cells without a trunk pin, and the detailed placer moves those aside while every cell with a trunk pin is locked.
 - The trunks are detail-routed first, between global and detailed routing in an OpenROAD session of their own, alone and on Metal4 and Metal5 only, so that a trunk can reach a pin only by a via stack. The guides of every other net are held back for that pass. The other nets follow in the detailed routing stage. Inside the global routing session the router did not keep to Metal4 and Metal5 (1,012 shapes below Metal4, run 21), and a detailed route after the pass in the same session ran about ten times slower (run 20). A trunk left in a violation, such as a pin under a supply strap, loses its wire and is routed with the signals on every layer. Routed among the signals the trunks jogged on Metal3 wherever a signal held the track over a pin, and routed alone on every layer wherever the global router ran Metal4 in the gcell beside the pin (run 20).
-- A net that drives a buffer, inverter or clock gate of the next tree level lies between the root and the last buffer level, so it is a trunk, also where it drives register or macro clock pins as well. It routes on Metal4 and Metal5 and lands on every pin, register pins included, by a via stack, and its register pins get free Metal4 tracks as its tree cells do. The tree builder's dummy loads (``clkload`` cells) are buffers and inverters whose outputs drive nothing, so they form no level, and a net that drives them beside clock pins is a leaf. In every database of releases 1.1, 1.2 and 2.0, each net that drives tree cells and register pins together drives dummy loads only (235 nets), and none drives a next level and a register together.
+- A net that drives a buffer, inverter or clock gate of the next tree level lies between the root and the last buffer level, so it is a trunk, also where it drives register or macro clock pins as well. It routes on Metal4 and Metal5 and lands on every pin, register pins included, by a via stack, and its register pins get free Metal4 tracks as its tree cells do. The tree builder's dummy loads (``clkload`` cells) are buffers and inverters whose outputs drive nothing, so they form no level, and a net that drives them beside clock pins is a leaf. In releases 1.1 and 1.2 each of the 235 nets that drive tree cells and register pins together drives dummy loads only. In the grade two nets drive a next level and registers together, and are routed as trunks.
 - Where a net that drives registers runs more than 100 um to a tree cell that it also drives, its registers move behind a buffer of their own among them, so that they hang on a short leaf.
 - The global router leaves each trunk pin a stack of guides below Metal4 as large as its gcell. Those guides are cut down to the pin, so that the detailed router lands by a via stack. A net whose pin reaches Metal4 only through a neighbouring gcell keeps its guides, because cutting them leaves its Metal4 guide unconnected and the detailed router stops (DRT-0229).
 - A leaf buffer sits on the same side of a macro as its registers. Where the tree builder put one across a macro, the ECO moves it to its registers, or adds a buffer among the registers across, and the trunk above takes the way round the macro.
@@ -401,7 +401,7 @@ Release 1.1 was built with a narrower trunk rule, under which a tree net that al
 a clock pin was a leaf and the tree builder's dummy loads counted as tree cells. The
 flow rebuilds release 1.1 with that classification (``VDI_TRUNKS_AS_RELEASE_1_1``,
 ``flow/hooks/trunk_rule.tcl``), since its database is the start of the ECO. On its
-database the two rules give the same trunks: the 235 nets that drive tree cells and
+database the two rules give the same 469 trunks: the 235 nets that drive tree cells and
 register pins together drive dummy loads only, so they are leaves under both, and no
 net drives a next level and a clock pin together. The measurement finds 0 violations,
 so the ECO needs no change for the rule. The ``[frozen]`` table would allow only a metal
@@ -634,8 +634,10 @@ What changes
   the spread at global route fell from 0.521 to 0.371 ns (run 46).
 - Clock trunks. The grade is laid out with the trunk rule of ``rules/clock_trunks.tcl``
   (``VDI_TRUNKS_AS_RELEASE_1_1 = 0``), so a net that drives a next tree level and a
-  register together would be a trunk from the tree stage on. Its ``[frozen]`` table keeps
-  only ports, pins, pin order and outline, so the rule applies to a new layout.
+  register together is a trunk from the tree stage on, and its register pins get free
+  Metal4 tracks there. The tree builder hangs registers on two such nets in the grade.
+  Its ``[frozen]`` table keeps only ports, pins, pin order and outline, so the rule
+  applies to a new layout.
 - Floorplan, SRAM lead, grid, pins, padding and reserved tracks are release 1.x's.
 - ECO rounds. Sign-off of run 45 read one SRAM output at 64.04 fF against its limit of
   64 fF, where the last round, on the same extraction, read it within the limit. The

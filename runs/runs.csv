@@ -49,3 +49,5 @@ run,record,stage,setup_wns_slow_ns,setup_tns_slow_ns,hold_wns_fast_ns,hold_tns_f
 46,45_grade125_full_run.rst,tree and global route again on run 45's placement with tree buffers placed round the macros,0.097,,,,0,,,,2721.6x1360.8,spread at global route 0.371 ns (0.521 in run 45); 7 iterations; no rule taken off
 47,47_release_2_0.rst,make signoff of b3bf015 from a clean clone (release 1.1; the ECO of 1.2; the 125 MHz grade),0.210,,0.045,0,0,0,35431,53.8,2721.6x1360.8,SIGNOFF PASS garwolin_vdi: 29; SIGNOFF PASS garwolin_vdi_eco1: 30 (DEF and netlist as run 39); SIGNOFF OPEN garwolin_vdi_125: 26 passed, open bench; coverage; mutants; gatesim (test=result_count at 8.0 ns); every own check passes on the three databases; power 42.23 mW; spread 0.377 ns; exit 2; 2 h 16 min
 48,47_release_2_0.rst,signoff run --release of garwolin_vdi_125 on the database of run 47 in the checkout,0.210,,0.045,0,0,0,35431,53.8,2721.6x1360.8,SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench; coverage; mutants; gatesim (test=result_count at 8.0 ns; pending rows do not count at a release)
+49,49_trunk_rule.rst,probes with every net that drives a tree cell as a trunk (da0ee25; 345d552): release 1.1 rebuilt; metal-only trunk ECO of release 1.2 in five attempts; grade laid out with that rule,,,,,,,,,2721.6x1360.8,release 1.1 5075 violations on 235 nets; release 1.2 after the ECO 1061 on 160 (pins under straps and reserved tracks); grade 53 on 1 net after three rounds; every such net drives dummy loads only
+50,49_trunk_rule.rst,release 1.1 and the ECO of 1.2 rebuilt and the grade built again in the checkout at fc2d97b (level test of the trunk rule); sign-off; own checks; views; trials,0.371,,0.033,0,0,0,35460,53.8,2721.6x1360.8,SIGNOFF PASS garwolin_vdi: 29 (DEF cb2ce6a0); SIGNOFF PASS garwolin_vdi_eco1: 30 (DEF 6047bef8 as run 39; ECO 481 s); SIGNOFF OPEN garwolin_vdi_125: 26 passed; open bench; coverage; mutants; gatesim (G7); trunks 469/469/434 with 0 violations; every own check passes

@@ -20,19 +20,19 @@ garwolin_vdi_125,bench_cycles_per_pattern,2048
 garwolin_vdi_125,bench_result_latency_cycles,12
 garwolin_vdi_125,bench_stream_end_ns,2.68962e+06
 garwolin_vdi_125,bench_stream_start_ns,1.64059e+06
-garwolin_vdi_125,cell_area_um2,562769
+garwolin_vdi_125,cell_area_um2,562644
 garwolin_vdi_125,core_area_um2,3.70355e+06
 garwolin_vdi_125,die_area_um2,3.91216e+06
-garwolin_vdi_125,excepted_endpoints,1379
+garwolin_vdi_125,excepted_endpoints,1371
 garwolin_vdi_125,exceptions,14
-garwolin_vdi_125,hold_slack_ns,0.044763
+garwolin_vdi_125,hold_slack_ns,0.033348
 garwolin_vdi_125,max_delays_ns,8
 garwolin_vdi_125,period_ns,8
-garwolin_vdi_125,power_mw,42.2264
-garwolin_vdi_125,setup_slack_ns,0.209832
+garwolin_vdi_125,power_mw,42.2581
+garwolin_vdi_125,setup_slack_ns,0.371341
 garwolin_vdi_125,synth_cells,29676
-garwolin_vdi_125,timed_endpoints,17005
-garwolin_vdi_125,wire_length_um,2.39834e+06
+garwolin_vdi_125,timed_endpoints,17001
+garwolin_vdi_125,wire_length_um,2.38584e+06
 garwolin_vdi_eco1,bench_cycles_per_pattern,2048
 garwolin_vdi_eco1,bench_result_latency_cycles,12
 garwolin_vdi_eco1,bench_stream_end_ns,2.89042e+06

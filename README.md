@@ -31,6 +31,51 @@ found in the plan and the test or run that covers each.
 
 ## Targets and measured results
 
+### Clock trunk rule
+
+The first manufacturability rule puts every clock net from the root to the last buffer
+level on Metal4 and Metal5. Until commit fc2d97b the rule script
+(`rules/clock_trunks.tcl`) and its measurement (`checks/manufacturability`) took a net
+that drives tree cells and register or macro clock pins together as a leaf, so such a
+net could have run below Metal4 unmeasured (design review row U1). Both now take every
+net that drives a buffer, inverter or clock gate with a load of its own as a trunk,
+registers or not, with a via stack at each pin. A net whose only tree cells are the tree
+builder's dummy loads (`clkload` cells, whose outputs drive nothing) is a leaf, since
+those cells form no tree level.
+
+| database | trunk nets | nets that drive tree cells and register pins: a next level, dummy loads only | trunk violations | run, commit |
+|---|---|---|---|---|
+| release 1.1, the start of release 1.2's ECO | 469 | 0, 235 | 0 | 50, fc2d97b |
+| release 1.2 | 469 | 0, 235 | 0 | 50, fc2d97b |
+| release 2.0 | 434 | 2, 241 | 0 | 50, fc2d97b |
+
+Releases 1.1 and 1.2 have no net that drives a next level and a register together, so
+the rule was met there before the fix too, and their figure 0 now rests on a measurement
+that would see such a net. In the grade the tree builder hangs registers on two upper
+nets, `clknet_5_15_0_core_clk_regs` (one register beside four leaf buffers) and
+`clknet_5_27_0_core_clk_regs` (four registers beside three). Their buffers lie within
+100 um of the driver, so the tree stage leaves the registers on them. The earlier rule
+took them as leaves; in run 50 they are trunks, routed on Metal4 and Metal5 with a via
+stack at each register pin. The flow up to the tree builder is the same as in run
+47, so run 47's database probably held them as leaves; it was not kept, so their wires
+there are not known. The measurement must reject a damaged copy of each
+database in which a register's clock pin is moved onto a trunk that feeds a next level
+and that trunk gets a Metal2 wire, and it does. Release 1.1 is rebuilt with the classification that it was built with
+(`VDI_TRUNKS_AS_RELEASE_1_1`, `flow/hooks/trunk_rule.tcl`), which gives the same 469
+trunks on its database, and its DEF and netlist came out byte for byte as in runs 34, 39
+and 47. Release 1.2's ECO gave the DEF and netlist of run 39 again (`6047bef8`,
+`74b2b955`).
+
+Run 49 first took every net with a tree cell as a trunk, dummy loads included. That
+measurement read 5,075 violations on 235 nets of release 1.1, and a metal-only ECO of
+release 1.2 (its frozen placement and clock tree allow no other change) brought them to
+1,061 on 160 nets, whose pins under supply straps and reserved tracks no via stack can
+reach. The grade, laid out with that rule, ended with 53 on one net. Each of those nets
+drives dummy loads only, which is what led to the level test. The ECO's scripts
+(`flow/eco/trunk_reroute.tcl`, `trunk_guides.tcl`, `trunk_clearance.py`) stay in the tree,
+outside the build and CI, and run at commit 345d552 from `eco/result_count/run.sh`
+(`runs/49_trunk_rule.rst`).
+
 ### Release 2.0: the 125 MHz grade
 
 Release 2.0 is a speed grade of release 1.2 at 125 MHz (8.0 ns), a new implementation of
@@ -49,6 +94,13 @@ branches and caught 27 of 30 and 20 of 20 mutants in run 39. The bench is locked
 mending the sweep lies outside the project. Every other check passes, layout and timing
 included, and so does every own check.
 
+Run 50 built the grade again at commit fc2d97b with the level test of the trunk rule
+(section Clock trunk rule), in the checkout's `build/`, and signed it off with the same
+verdict. The table gives run 50's figures, with run 47's in brackets where they differ.
+The flow up to the tree builder is unchanged; after it, two nets that feed a next level
+and registers are trunks, so the tree stage's pin columns, routing and the ECO rounds moved
+a little.
+
 Run 47 is `make signoff` of commit b3bf015 in a clean clone beside the lock, with an
 empty `build/` (2 h 16 min, 8,140 s). It rebuilt release 1.1 (`SIGNOFF PASS garwolin_vdi: 29
 passed`, final DEF and netlist byte for byte those of runs 34 and 39), the ECO of release
@@ -57,13 +109,13 @@ passed`, final DEF and netlist byte for byte those of runs 34 and 39), the ECO o
 48 is `signoff run signoff/garwolin_vdi_125.toml --release` in the checkout on
 run 47's database: `SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench, coverage, mutants, gatesim`, since pending rows do not count at a release. Lock, record and goals passed.
 
-| target | required | release 2.0 (run 47) | release 1.2 (run 39) | state |
+| target | required | release 2.0 (run 50; run 47) | release 1.2 (runs 39 and 50) | state |
 |---|---|---|---|---|
-| core clock, setup at slow corner with OCV | 125 MHz (8.0 ns), uncertainty 0.3 ns | worst +0.210 ns (func), +0.745 ns (shift) | 105 MHz: +1.459 ns | met |
-| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.045 ns at fast | +0.025 ns | met |
+| core clock, setup at slow corner with OCV | 125 MHz (8.0 ns), uncertainty 0.3 ns | worst +0.371 ns (func), +0.433 ns (shift) (+0.210, +0.745) | 105 MHz: +1.459 ns | met |
+| hold, slow and fast corners, both modes | uncertainty 50 ps | worst +0.033 ns at fast (+0.045) | +0.025 ns | met |
 | pixel input, result output, AHB delays | 3.8, 4.8, 9 ns from the mean clock arrival | met | met | met |
 | crossings and `core_rst_n` | bounded at 8.0 ns | met | 9.5 ns, met | met |
-| registers on port paths near the mean arrival | 0.5 ns | 0.179 ns at slow | 0.148 ns | met |
+| registers on port paths near the mean arrival | 0.5 ns | 0.170 ns at slow (0.179) | 0.148 ns | met |
 | slew, load and fanout | Liberty limits | met | met | met |
 | throughput | one pattern per 2,048 cycles (about 61,000 patterns/s) | 2,048 | 2,048 | met |
 | result latency | at most 14 cycles | 12 (96 ns) | 12 | met |
@@ -71,66 +123,67 @@ run 47's database: `SIGNOFF FAIL garwolin_vdi_125: 27 passed; failed: bench, cov
 | coverage, mutants | 90%; sign-off's bars | not measured on the grade; its unchanged RTL had 100%, 27 of 30, 20 of 20 in run 39 | 100%, 27/30, 20/20 | **open** (G7) |
 | equivalence with the grade's RTL | proved | proved against the grade's synthesis, and against the RTL | proved | met |
 | frozen ports, pins, pin order, outline against release 1.2 | unchanged | unchanged | - | met |
-| power at the workload's activity | at most 47.0 mW | 42.23 mW, clock network 16.38 mW (38.8%) | 38.31 mW, clock 14.87 mW (38.8%) | met |
-| placed cells | about 31,000 | 35,431 | 35,635 | as release 1.2 |
+| power at the workload's activity | at most 47.0 mW | 42.26 mW, clock network 16.41 mW (38.8%) (42.23, 16.38) | 38.31 mW, clock 14.87 mW (38.8%) | met |
+| placed cells | about 31,000 | 35,460 (35,431) | 35,635 | as release 1.2 |
 | utilisation, routed | 50% at RTL freeze | 53.8% | 53.9% | met |
 | die area | 3,912,164 um2 | 3,912,163.9 um2 | the same | met |
-| static IR drop | 3% per rail | 0.22% (2.66 mV) | 0.21% | met |
+| static IR drop | 3% per rail | 0.22% (2.67 mV) | 0.21% | met |
 | DRC and LVS | clean | clean | clean | met |
-| global route at the first attempt | no retry | 7 congestion iterations, no wide rule taken off, 0 overflow | 26 iterations | met |
-| placed timing before detailed route | within about -0.4 ns | +0.100 ns at slow after the tree (placement estimate); -0.239 ns at global route before repair, +0.097 ns after | - | met |
-| `core_clk` insertion spread at slow | at most 0.5 ns | 0.377 ns | 0.357 ns | met |
-| SRAM clock lead at slow | 0.9 to 1.2 ns | 0.992 to 1.118 ns | 1.029 to 1.066 ns | met |
-| clock trunks, padding, reserved tracks, TopMetal2, TM2.bR | 0 | 0 | 0 | met |
+| global route at the first attempt | no retry | 6 congestion iterations (GRT-0102), no wide rule taken off, 0 overflow (run 47's record: 7) | 26 iterations | met |
+| placed timing before detailed route | within about -0.4 ns | +0.100 ns at slow after the tree (placement estimate); -0.285 ns at global route before repair, +0.096 ns after (-0.239, +0.097) | - | met |
+| `core_clk` insertion spread at slow | at most 0.5 ns | 0.376 ns (0.377) | 0.357 ns | met |
+| SRAM clock lead at slow | 0.9 to 1.2 ns | 0.967 to 1.115 ns (0.992 to 1.118) | 1.029 to 1.066 ns | met |
+| clock trunks, padding, reserved tracks, TopMetal2, TM2.bR | 0 | 0; 434 trunks, two of them with registers (the level test) | 0; 469 trunks | met |
 | scan shift, eight chains within 10% | every chain shifts | 4 x 465 and 4 x 464 flops, all shift, 3,716 scan flops in chains | 478 max | met |
 | four-state reset, floorplan and scan targets | pass | pass | pass | met |
-| views, integration trial at 125 MHz | pass | pass; pixel setup +0.854 ns, result setup +1.591 ns at slow, hold +0.193 and +0.142 ns at fast | pass | met |
+| views, integration trial at 125 MHz | pass | pass; pixel setup +0.964 ns, result setup +1.662 ns at slow, hold +0.152 and +0.147 ns at fast (+0.854, +1.591, +0.193, +0.142) | pass | met |
 | LEF pins and size, pin order, outline | equal to release 1.2's | equal | - | met |
-| ECO rounds | skip a round with nothing to fix | round 1 changed 10 cells (5 of them buffers at SRAM outputs) and 52 nets in 769 s; rounds 2 and 3 changed nothing and ended after their repair step, 562 s for both | 3 full rounds | met |
+| ECO rounds | skip a round with nothing to fix | round 1 changed 11 cells (7 buffers, 1 hold buffer, 3 resized) and 56 nets, round 2 added 1 hold buffer, round 3 changed nothing and ended after its repair step (run 47: 10 cells and 52 nets, then two idle rounds) | 3 full rounds | met |
 
-Worst paths of the grade (sign-off's reports, `eco/result_count/worst_paths.py`):
+Worst paths of the grade in run 50 (sign-off's reports, `eco/result_count/worst_paths.py`):
 
 | mode | check | run | slack (ns) | corner | start | end |
 |---|---|---|---|---|---|---|
 | func | setup | release 1.2 | +1.459 | slow_1p08V_125C | `pix_sop` | `u_mask_store/u_mask2/enable_q$_DFF_P_` |
-| func | setup | release 2.0 | +0.210 | slow_1p08V_125C | `pix_sop` | `u_mask_store/u_mask3/enable_q$_DFF_P_` |
+| func | setup | release 2.0 | +0.371 | slow_1p08V_125C | `pix_sop` | `u_mask_store/u_mask3/enable_q$_DFF_P_` |
 | func | hold | release 1.2 | +0.025 | fast_1p32V_m40C | `u_accumulator/gen_capture[1].capture_q[39]$_DFF_P_` | `u_accumulator/u_acc1/address_q[5]$_DFF_P_` |
-| func | hold | release 2.0 | +0.045 | fast_1p32V_m40C | `u_accumulator/prefetch_q[173]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[51]$_DFF_P_` |
+| func | hold | release 2.0 | +0.033 | fast_1p32V_m40C | `u_accumulator/prefetch_q[156]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[27]$_DFF_P_` |
 | shift | setup | release 1.2 | +2.107 | slow_1p08V_125C | `core_rst_n` | `u_mask_store/gen_weight[1].weight_q[13]$_DFF_P_` |
-| shift | setup | release 2.0 | +0.745 | slow_1p08V_125C | `core_rst_n` | `u_regs/count_q[3][2]$_SDFFCE_PN0P_` |
+| shift | setup | release 2.0 | +0.433 | slow_1p08V_125C | `core_rst_n` | `u_regs/count_q[3][2]$_SDFFCE_PN0P_` |
 | shift | hold | release 1.2 | +0.025 | fast_1p32V_m40C | `u_accumulator/gen_capture[1].capture_q[39]$_DFF_P_` | `u_accumulator/u_acc1/address_q[5]$_DFF_P_` |
-| shift | hold | release 2.0 | +0.045 | fast_1p32V_m40C | `u_accumulator/prefetch_q[173]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[51]$_DFF_P_` |
+| shift | hold | release 2.0 | +0.033 | fast_1p32V_m40C | `u_accumulator/prefetch_q[156]$_SDFF_PN0_` | `u_accumulator/gen_capture[2].capture_q[27]$_DFF_P_` |
 
 Failing path groups at 8.0 ns (`grade125/path_groups.tcl` on each database's sign-off
 extraction, setup at slow):
 
-| path group | release 1.2 at 8.0 ns: endpoints, failing, worst | release 2.0: endpoints, failing, worst | worst path of release 2.0 |
+| path group | release 1.2 at 8.0 ns: endpoints, failing, worst | release 2.0 (run 50): endpoints, failing, worst | worst path of release 2.0 |
 |---|---|---|---|
-| pixel input | 185, 1, -0.064 ns | 185, 0, +0.210 ns | `pix_sop` to `u_mask_store/u_mask3/enable_q$_DFF_P_/D` |
-| result output | 75, 0, +1.675 ns | 75, 0, +1.571 ns | `u_result_out/res_beat[1]$_DFF_P_/Q` to `res_beat[1]` |
-| reset bound | 40, 0, +5.034 ns | 40, 0, +5.071 ns | `core_rst_n` to `u_reset_sync/u_sync/stage1_q$_DFF_P_/D` |
-| AHB ports | 83, 0, +8.354 ns | 83, 0, +8.703 ns | `ahb_hsel` to `u_ahb_slave/host_address[9]$_DFFE_PP_/D` |
-| scan ports | 10, 0, +4.821 ns | 10, 0, +4.920 ns | `u_mask_store/u_mask2/data_q[23]$_DFF_P_/Q` to `scan_out[7]` |
-| crossings | 85, 0, +4.590 ns | 85, 0, +3.829 ns | `u_reset_sync/u_sync/sync_out$_DFF_P_/Q` to `u_cdc/u_core_reset_sync/stage1_q$_DFF_P_/D` |
-| mask SRAM reads | 256, 0, +0.485 ns | 256, 0, +0.505 ns | `u_mask_store/u_mask1/u_macro/A_DOUT[62]` to `u_mask_store/capture_q[1][62]$_DFF_P_/D` |
-| SRAM inputs | 856, 0, +4.245 ns | 856, 0, +3.996 ns | `u_mask_store/u_mask3/enable_q$_DFF_P_/Q` to `u_mask_store/u_mask3/u_macro/A_MEN` |
-| accumulator | 2317, 0, +1.039 ns | 2232, 0, +1.363 ns | `gen_sum[5].u_sum/total[1]$_DFF_P_/Q` to `u_accumulator/sat_event$_SDFF_PN0_/D` |
-| running sum | 436, 0, +2.491 ns | 447, 0, +2.339 ns | `u_moments/moment_x[1]$_DFF_P_/Q` to `gen_sum[5].u_sum/total[34]$_DFF_P_/D` |
-| other | 4232, 0, +0.381 ns | 4306, 0, +0.856 ns | `u_pixel_in/pixel_e4[27]$_DFF_P_/Q` to `u_moments/lever_e5[15]$_DFF_P_/D` |
+| pixel input | 185, 1, -0.064 ns | 185, 0, +0.371 ns | `pix_sop` to `u_mask_store/u_mask3/enable_q$_DFF_P_/D` |
+| result output | 75, 0, +1.675 ns | 75, 0, +1.645 ns | `u_result_out/res_valid$_SDFF_PN0_/Q` to `res_valid` |
+| reset bound | 40, 0, +5.034 ns | 40, 0, +5.176 ns | `core_rst_n` to `u_reset_sync/u_sync/stage1_q$_DFF_P_/D` |
+| AHB ports | 83, 0, +8.354 ns | 83, 0, +8.706 ns | `ahb_hsel` to `u_ahb_slave/host_address[9]$_DFFE_PP_/D` |
+| scan ports | 10, 0, +4.821 ns | 10, 0, +5.014 ns | `u_mask_store/u_mask2/data_q[23]$_DFF_P_/Q` to `scan_out[7]` |
+| crossings | 85, 0, +4.590 ns | 85, 0, +3.807 ns | `u_reset_sync/u_sync/sync_out$_DFF_P_/Q` to `u_cdc/u_core_reset_sync/stage1_q$_DFF_P_/D` |
+| mask SRAM reads | 256, 0, +0.485 ns | 256, 0, +0.509 ns | `u_mask_store/u_mask1/u_macro/A_DOUT[45]` to `u_mask_store/capture_q[1][45]$_DFF_P_/D` |
+| SRAM inputs | 856, 0, +4.245 ns | 856, 0, +4.518 ns | `u_mask_store/u_mask3/enable_q$_DFF_P_/Q` to `u_mask_store/u_mask3/u_macro/A_MEN` |
+| accumulator | 2317, 0, +1.039 ns | 2232, 0, +1.205 ns | `gen_sum[5].u_sum/total[0]$_DFF_P_/Q` to `u_accumulator/sat_event$_SDFF_PN0_/D` |
+| running sum | 436, 0, +2.491 ns | 447, 0, +2.202 ns | `u_moments/moment_x[1]$_DFF_P_/Q` to `gen_sum[5].u_sum/total[35]$_DFF_P_/D` |
+| other | 4232, 0, +0.381 ns | 4306, 0, +0.950 ns | `u_pixel_in/pixel_e4[24]$_DFF_P_/Q` to `u_moments/lever_e5[15]$_DFF_P_/D` |
 
 Placed cells by kind (`grade125/cells_by_kind.py`):
 
-| kind | release 1.2 (run 47) | release 2.0 (run 47) |
+| kind | release 1.2 (runs 39, 47 and 50) | release 2.0 (run 50) |
 |---|---|---|
 | scan flops | 3,716 | 3,716 |
-| other flops and latches (synchronisers, lockup latch) | 293 | 235 |
+| hold and delay cells | 292 | 214 |
+| other flops and latches (the lockup latch) | 1 | 1 |
 | clock gates | 60 | 60 |
 | clock tree buffers and inverters | 1,154 | 1,114 |
 | tie cells | 1,480 | 1,466 |
-| antenna diodes | 391 | 301 |
-| other buffers and inverters (repair, pin and zone buffers) | 7,015 | 7,080 |
+| antenna diodes | 391 | 357 |
+| other buffers and inverters (repair, pin and zone buffers) | 7,015 | 7,073 |
 | logic | 21,526 | 21,459 |
-| standard cells, fill and taps aside | 35,635 | 35,431 |
+| standard cells, fill and taps aside | 35,635 | 35,460 |
 
 ### Release 1.2
 
@@ -175,7 +228,7 @@ database in run 39, with release 1.1's in brackets where they differ.
 | power at the workload's activity | at most 38.40 mW for release 1.2 | 38.31 mW, clock network 14.87 mW (38.20 and 14.84) | met | sign-off of run 39 |
 | `core_clk` insertion spread at slow, every register clock pin | at most 0.5 ns | 0.357 ns (1.987 to 2.345 ns); sign-off's `clock_skew_ns` 0.392 | met | `checks/clocks`, run 39 |
 | SRAM clock lead at slow | 0.9 to 1.2 ns before the register mean | 1.029 to 1.066 ns | met | `checks/clocks`, run 39 |
-| clock trunks, one-site padding, reserved Metal4 and Metal5 tracks | 0 violations | 0 | met | `checks/manufacturability`, run 39 |
+| clock trunks, one-site padding, reserved Metal4 and Metal5 tracks | 0 violations | 0 (clock trunks measured again with the level test in run 50: 469 trunks, 0 violations) | met | `checks/manufacturability`, runs 39 and 50 |
 | nothing on TopMetal2, TM2.bR | 0 | 0 | met | `checks/topmetal2`, run 39 |
 | scan shift, eight chains within 10% | every chain shifts | 4 x 463, 3 x 462 and chain 6 with 478 flops (3.5% over the shortest), all shift; each of the 3,716 scan flops is in a chain | met | `checks/scan_shift`, run 39 |
 | four-state reset, floorplan and scan targets | pass | pass | met | `checks/reset_xprop`, `checks/floorplan_check.py`, run 39 |
@@ -240,7 +293,8 @@ front of the result port's clock gate.
 
 ## Release 2.0
 
-Release 2.0 is the 125 MHz grade of release 1.2, from commit b3bf015 (run 47). Its files
+Release 2.0 is the 125 MHz grade of release 1.2, from commit b3bf015 (run 47), built
+again at fc2d97b with the level test of the trunk rule (run 50). Its files
 are in `grade125/`: `copy.sh` makes the design from release 1.2's patched copy with
 `core_clk` at 8.0 ns, `constraints.sh` writes its SDC from release 1.x's, `config.mk`
 holds the flow settings that differ, and `signoff/garwolin_vdi_125.toml` its sign-off with
@@ -262,8 +316,8 @@ why, is in the plan (section Speed grade 125 MHz):
   nothing ends after its repair step.
 
 Records: `runs/41_grade125_first_runs.rst` (runs 41 to 44),
-`runs/45_grade125_full_run.rst` (runs 45 and 46) and `runs/47_release_2_0.rst` (runs 47
-and 48). Design review rows G1 to G8 are in `doc/design_review.rst`.
+`runs/45_grade125_full_run.rst` (runs 45 and 46), `runs/47_release_2_0.rst` (runs 47
+and 48) and `runs/49_trunk_rule.rst` (runs 49 and 50). Design review rows G1 to G8 are in `doc/design_review.rst`.
 
 Weaknesses and open items of release 2.0:
 
@@ -301,6 +355,9 @@ buildable from its commit, and `make signoff` of 1.2 rebuilds it first.
   integration notes*, section Release 1.2).
 - A core reset that cuts a record short no longer moves `res_beat`, `res_pos` and
   `res_data` while `res_valid` falls, as release 1.1 did against the interface note.
+- Run 50 rebuilt it at commit fc2d97b with the same DEF and netlist as run 39 and
+  `SIGNOFF PASS garwolin_vdi_eco1: 30 passed`. Its views now carry the rule script with
+  the level test (section Clock trunk rule); the layout is unchanged.
 
 ## Release 1.1
 
@@ -367,8 +424,9 @@ locked bench's `test=result_count` at 7.98 and 8.02 ns with its damaged copy
 (`make grade-bench-periods`), the grade's synthesis and `signoff run --early` on its
 synthesized netlist. CI leaves to `make signoff` the grade's bench, coverage and mutants
 (which the open bench run stops), its layout and everything after synthesis. CI calls it
-from `.ci/run`; it took 22 minutes (1,293 s, 17 passed) in a clean clone of commit 1996cf8
-with an empty HOME, and 17 minutes (998 s) on d935af2, which has the same steps.
+from `.ci/run`; it took 15 minutes (871 s, 17 passed) in a clean clone of commit fc2d97b
+with an empty HOME, beside the grade's sign-off, and 22 minutes (1,293 s) on 1996cf8,
+which has the same steps.
 
 ## Tools
 
